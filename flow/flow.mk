@@ -4,7 +4,7 @@ FLOW_RESULTS = build/flow/results/asap7/mof/base
 FLOW_PLACED = $(FLOW_RESULTS)/3_place.odb
 FLOW_LOG = bash -o pipefail -c
 
-.PHONY: flow-synth flow-floorplan flow-place flow-place-timing flow-report flow-check flow-ci
+.PHONY: flow-synth flow-floorplan flow-place flow-place-timing flow-cts flow-grt flow-route flow-final flow-report flow-check flow-ci
 
 flow-synth:
 	$(FLOW_LOG) 'scripts/flow_run.sh synth 2>&1 | tee build/flow-synth.log'
@@ -17,6 +17,19 @@ flow-place:
 
 flow-place-timing:
 	$(FLOW_LOG) 'scripts/flow_run.sh place-timing 2>&1 | tee build/flow-place-timing.log'
+
+flow-cts:
+	$(FLOW_LOG) 'scripts/flow_run.sh cts 2>&1 | tee build/flow-cts.log'
+
+flow-grt:
+	$(FLOW_LOG) 'scripts/flow_run.sh grt 2>&1 | tee build/flow-grt.log'
+
+flow-route:
+	$(FLOW_LOG) 'scripts/flow_run.sh route 2>&1 | tee build/flow-route.log'
+
+# routed, filled and streamed: 6_final.odb, .v, .def and .gds
+flow-final:
+	$(FLOW_LOG) 'scripts/flow_run.sh final 2>&1 | tee build/flow-final.log'
 
 # slack at the slow corner, size and the worst paths
 flow-report: flow-place

@@ -24,7 +24,3 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(MOF_ROOT)/flow/supplies.tcl
 # Setup repair after placement works on the worst tenth of the failing
 # endpoints; the rest waits for the clock tree.
 export TNS_END_PERCENT = 10
-
-# clock tree and routing, prepared for the later stages
-export PRE_CTS_TCL = $(MOF_ROOT)/flow/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(MOF_ROOT)/flow/padding.tcl

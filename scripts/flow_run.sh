@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 # targets of one step depend on each other in order.
 unset MAKEFLAGS MFLAGS MAKELEVEL
 root=$(pwd)
-target=${1:?usage: flow_run.sh synth|floorplan|place|place-timing}
+target=${1:?usage: flow_run.sh synth|floorplan|place|place-timing|cts|grt|route|final}
 
 work=$root/build/flow
 results=$work/results/asap7/mof/base
@@ -56,8 +56,9 @@ step() {
 }
 
 synth_inputs="$common flow/synth.mk $rtl"
-floorplan_inputs="$common $constraints flow/floorplan.mk flow/cts.mk flow/tracks.tcl"
-place_inputs="$common $constraints flow/place.mk flow/cts.mk flow/padding.tcl flow/supplies.tcl"
+floorplan_inputs="$common $constraints flow/floorplan.mk flow/tracks.tcl"
+place_inputs="$common $constraints flow/place.mk flow/padding.tcl flow/supplies.tcl"
+cts_inputs="$place_inputs flow/cts.mk flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl"
 
 step canonicalize "$dont_use_synth" do-yosys-canonicalize 1_1_yosys_canonicalize.rtlil "$synth_inputs"
 step yosys "$dont_use_synth" do-yosys 1_2_yosys.v "$synth_inputs"
@@ -79,8 +80,26 @@ step repair "$dont_use_common" do-3_4_place_resized 3_4_place_resized.odb "$plac
 step detail_place "$dont_use_common" "do-3_5_place_dp do-3_place do-3_place.sdc" "3_place.odb 3_place.sdc" "$place_inputs"
 [ "$target" = place ] && exit 0
 
-step repair_timing "$dont_use_common" do-3_6_place_repair_timing 3_6_place_repair_timing.odb "$place_inputs"
-[ "$target" = place-timing ] && exit 0
+# Timing repair after placement is a trial stage of its own: the clock
+# tree starts from 3_place.odb and repairs every endpoint once it is built.
+if [ "$target" = place-timing ]; then
+  step repair_timing "$dont_use_common" do-3_6_place_repair_timing 3_6_place_repair_timing.odb "$place_inputs"
+  exit 0
+fi
+
+step cts "$dont_use_common" "do-4_1_cts do-4_cts" "4_cts.odb 4_cts.sdc" "$cts_inputs"
+[ "$target" = cts ] && exit 0
+
+step global_route "$dont_use_common" do-5_1_grt "5_1_grt.odb 5_1_grt.sdc" "$cts_inputs"
+[ "$target" = grt ] && exit 0
+
+step detail_route "$dont_use_common" "do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+  "5_2_route.odb 5_route.odb 5_route.sdc" "$cts_inputs"
+[ "$target" = route ] && exit 0
+
+step final "$dont_use_common" "do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
+  "6_final.odb 6_final.def 6_final.v 6_final.gds" "$cts_inputs flow/final.tcl"
+[ "$target" = final ] && exit 0
 
 echo "flow: unknown stage $target" >&2
 exit 2

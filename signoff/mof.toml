@@ -63,17 +63,22 @@ reason = "loaded by the core side with the acknowledge and held, and loaded by t
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flip-flops and their enable are put in after floorplan, and the chains are stitched after placement"
+reason = "the scan flip-flops and their enable are put in after floorplan, and the chains are stitched after placement, before the clock tree"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where a chain passes from pclk to clk flip-flops, open while pclk is low, so the clk flip-flop after it sees no hold race between the clocks"
 
 [[allow]]
 what = "unread_input"
 names = ["scan_in"]
-reason = "the chains are stitched after placement; until then the scan inputs drive nothing"
+reason = "the chains are stitched before the clock tree; in the placed database the scan inputs still drive nothing"
 
 [[allow]]
 what = "constant_output"
 names = ["scan_out"]
-reason = "the chains are stitched after placement; until then the RTL ties the scan outputs low"
+reason = "the chains are stitched before the clock tree; in the placed database the RTL still ties the scan outputs low"
 
 [[allow]]
 what = "unread_input"
