@@ -275,9 +275,11 @@ Stage timing at SS
        with the consumer's own registers; chain parity in one step, because
        only ADD is both a consumer and a producer
    * - select
-     - per-entry terms in window positions, two linear prefix trees for the
-       slots ahead of each entry, stop, one-hot slot selects and a 16-input
-       AND-OR per payload bit; the refill picks among values formed ahead
+     - per-entry terms in window positions, a prefix scan around the circle
+       from the head for the slots up to each entry and one for the waiting
+       candidates, leave bits straight from both, one-hot slot selects and a
+       16-input AND-OR per payload bit; the refill and the queue read pick
+       among values formed ahead, by leave bits taken at the tail
    * - output register to rename port
      - clock-to-output plus wire, against 500 ps of output delay
 

@@ -60,7 +60,6 @@ module mof #(
   logic [D-1:0]                entry_producer;
   logic [D-1:0]                entry_live;
   logic [D-1:0]                head;
-  logic [D-1:0]                from_head;
   logic [4:0]                  window_count;
   logic [8:0]                  taken;
 
@@ -187,7 +186,6 @@ module mof #(
     .entry_data(entry_data),
     .entry_live(entry_live),
     .head(head),
-    .from_head(from_head),
     .window_count(window_count),
     .taken(taken)
   );
@@ -213,7 +211,6 @@ module mof #(
     .entry_producer(entry_producer),
     .entry_link(entry_link),
     .head(head),
-    .from_head(from_head),
     .younger_empty(younger_empty),
     .credits(credits),
     .hold(flush | rst),

@@ -43,7 +43,7 @@ module mof_buffer #(
   logic [8:1]  issue_at_least;
   logic [8:0]  issue_exactly;
   logic [3:0]  issue_count;
-  logic [16:0] step_exactly;
+  logic [8:0][8:0] after_issue;
   logic [6:0]  room_left;
   logic [7:0]  tail_next;
   logic [8:0]  unissued_next;
@@ -166,16 +166,15 @@ module mof_buffer #(
   // pointers
   // The take comes late from the decode port and the issue late from the
   // engine counts, so each pointer picks one of the values formed ahead.
-  // The unissued count moves by take - issue, one of seventeen steps.
+  // The unissued count is first formed for every take from the issue, so
+  // that the decode port's lanes only drive the last select.
   assign room_left = ENGINE_ROOM - {3'd0, address_count} - {3'd0, data_count};
 
   always_comb begin
-    for (int step = 0; step <= 16; step++) begin
-      step_exactly[step] = 1'b0;
-      for (int take = 0; take <= 8; take++) begin
-        if (take + 8 - step >= 0 && take + 8 - step <= 8) begin
-          step_exactly[step] = step_exactly[step] | (take_exactly[take] & issue_exactly[take + 8 - step]);
-        end
+    for (int take = 0; take <= 8; take++) begin
+      after_issue[take] = '0;
+      for (int issue = 0; issue <= 8; issue++) begin
+        after_issue[take] = after_issue[take] | ({9{issue_exactly[issue]}} & (unissued + 9'(take - issue)));
       end
     end
   end
@@ -190,8 +189,8 @@ module mof_buffer #(
       issue_pointer_next = issue_pointer_next | ({8{issue_exactly[k]}} & (issue_pointer + 8'(k)));
       room_next = room_next | ({7{issue_exactly[k]}} & (room_left - 7'(k)));
     end
-    for (int step = 0; step <= 16; step++) begin
-      unissued_next = unissued_next | ({9{step_exactly[step]}} & (unissued + 9'(step) - 9'd8));
+    for (int take = 0; take <= 8; take++) begin
+      unissued_next = unissued_next | ({9{take_exactly[take]}} & after_issue[take]);
     end
   end
 

@@ -1,11 +1,10 @@
 // Slot selection over the scan window
 //
-// The walk runs in window positions, so nothing is rotated on its way. The
-// candidates ahead of each entry are counted by two linear prefix trees, one
-// over the positions from the head to the end and one from position 0, and
-// the entries before the head add the first tree's total. The walk stops at
-// the first candidate that meets the slot limit or must wait for its
-// consumer, found the same way, and the entries in front of the stop leave.
+// The walk runs in window positions. A prefix scan around the circle, cut at
+// the head, counts the candidates up to each entry in age order, and a second
+// one collects the candidates that must wait for their consumer. An entry
+// leaves when the count up to it is within the slot limit and no waiting
+// candidate is at or before it, so no second walk looks for the first stop.
 module mof_select #(
   parameter int WINDOW_DEPTH = 16
 ) (
@@ -15,7 +14,6 @@ module mof_select #(
   input  logic [WINDOW_DEPTH-1:0]       entry_producer,
   input  logic [WINDOW_DEPTH-1:0][5:0]  entry_link,
   input  logic [WINDOW_DEPTH-1:0]       head,
-  input  logic [WINDOW_DEPTH-1:0]       from_head,
   input  logic                          younger_empty,
   input  logic [5:0]                    credits,
   input  logic                          hold,
@@ -39,31 +37,52 @@ module mof_select #(
   localparam int D = WINDOW_DEPTH;
   localparam int LEVELS = level_count(D);
 
-  // Counts are thermometer codes saturating at 8: bit x means "at least x",
-  // and bit 0 is always set.
-  function automatic logic [8:0] thermometer_sum(input logic [8:0] left, input logic [8:0] right);
-    logic [8:0] sum;
+  // Counts are thermometer codes saturating at 9: bit x means "at least x",
+  // and bit 0 is always set. Nine is needed to tell a ninth candidate from
+  // the eighth under a limit of eight.
+  function automatic logic [9:0] thermometer_sum(input logic [9:0] left, input logic [9:0] right);
+    logic [9:0] sum;
     sum = '0;
-    for (int i = 0; i <= 8; i++) begin
-      sum = sum | ({9{left[i]}} & (right << i));
+    for (int i = 0; i <= 9; i++) begin
+      sum = sum | ({10{left[i]}} & (right << i));
     end
     return sum;
   endfunction
 
-  // Kogge-Stone prefix of the candidate bits, each position counting itself
-  // and every position below it.
-  function automatic logic [D-1:0][8:0] candidates_up_to(input logic [D-1:0] bits);
-    logic [LEVELS:0][D-1:0][8:0] prefix;
+  // Kogge-Stone scan around the circle, each position counting itself and
+  // the positions before it back to the head. A span that has reached the
+  // head takes nothing more from below.
+  function automatic logic [D-1:0][9:0] candidates_from_head(input logic [D-1:0] bits, input logic [D-1:0] start);
+    logic [LEVELS:0][D-1:0][9:0] prefix;
+    logic [LEVELS:0][D-1:0]      reached;
     for (int w = 0; w < D; w++) begin
-      prefix[0][w] = {7'd0, bits[w], 1'b1};
+      prefix[0][w] = {8'd0, bits[w], 1'b1};
+      reached[0][w] = start[w];
     end
     for (int level = 0; level < LEVELS; level++) begin
       for (int w = 0; w < D; w++) begin
-        if (w >= (1 << level)) begin
-          prefix[level+1][w] = thermometer_sum(prefix[level][w], prefix[level][w - (1 << level)]);
-        end else begin
-          prefix[level+1][w] = prefix[level][w];
+        logic [9:0] below;
+        below = prefix[level][(w - (1 << level) + D) % D];
+        if (reached[level][w]) begin
+          below = 10'd1;
         end
+        prefix[level+1][w] = thermometer_sum(prefix[level][w], below);
+        reached[level+1][w] = reached[level][w] | reached[level][(w - (1 << level) + D) % D];
+      end
+    end
+    return prefix[LEVELS];
+  endfunction
+
+  // The same scan for a plain OR.
+  function automatic logic [D-1:0] any_from_head(input logic [D-1:0] bits, input logic [D-1:0] start);
+    logic [LEVELS:0][D-1:0] prefix;
+    logic [LEVELS:0][D-1:0] reached;
+    prefix[0] = bits;
+    reached[0] = start;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int w = 0; w < D; w++) begin
+        prefix[level+1][w] = prefix[level][w] | (~reached[level][w] & prefix[level][(w - (1 << level) + D) % D]);
+        reached[level+1][w] = reached[level][w] | reached[level][(w - (1 << level) + D) % D];
       end
     end
     return prefix[LEVELS];
@@ -78,18 +97,13 @@ module mof_select #(
   logic              full;
   logic [D-1:0]      wait_consumer;
 
-  logic [D-1:0][8:0] upper_count;
-  logic [D-1:0][8:0] lower_count;
-  logic [D-1:0][8:0] ahead;
+  logic [D-1:0]      wait_stop;
+  logic [D-1:0][9:0] up_to;
+  logic [D-1:0]      waited;
   logic [D-1:0][7:0] ahead_exactly;
   logic [8:0]        limit;
-  logic [D-1:0]      stop;
-  logic [D-1:0]      upper_stopped;
-  logic [D-1:0]      lower_stopped;
-  logic [D-1:0]      stopped;
-  logic [D-1:0]      age_valid;
-  logic [D-1:0]      age_stop;
-  logic [D-1:0]      age_stopped;
+  logic [7:0]        limit_above;
+  logic [D-1:0]      over_limit;
 
   logic [D-1:0]      formed;
 
@@ -128,9 +142,8 @@ module mof_select #(
   assign candidate = entry_valid & ~entry_claimed & ~entry_live;
 
   // positions seen from the head
-  // from_head marks the positions at or above the head, which come first in
-  // age order. An entry six places younger is settled only when the six
-  // positions after it do not wrap past the head.
+  // An entry six places younger is settled only when the six positions after
+  // it do not wrap past the head.
   always_comb begin
     full = 1'b0;
     for (int w = 0; w < D; w++) begin
@@ -151,28 +164,24 @@ module mof_select #(
   // eight oldest entries, which keeps eight a cycle moving at small depths.
   assign wait_consumer = entry_producer & ~fuse & {D{~younger_empty}} & ~settled_by_younger & ~(among_oldest & {D{full}});
 
-  // candidates ahead of each entry
-  assign upper_count = candidates_up_to(candidate & from_head);
-  assign lower_count = candidates_up_to(candidate & ~from_head);
+  // candidates and waits up to each entry
+  assign wait_stop = candidate & wait_consumer;
+  assign up_to = candidates_from_head(candidate, head);
+  assign waited = any_from_head(wait_stop, head);
 
   always_comb begin
     for (int w = 0; w < D; w++) begin
-      if (head[w]) begin
-        ahead[w] = 9'd1;
-      end else if (from_head[w]) begin
-        ahead[w] = upper_count[(w - 1 + D) % D];
-      end else if (w == 0) begin
-        ahead[w] = upper_count[D-1];
-      end else begin
-        ahead[w] = thermometer_sum(upper_count[D-1], lower_count[(w - 1 + D) % D]);
-      end
       for (int slot = 0; slot < 8; slot++) begin
-        ahead_exactly[w][slot] = ahead[w][slot] & ~ahead[w][slot+1];
+        if (head[w]) begin
+          ahead_exactly[w][slot] = (slot == 0);
+        end else begin
+          ahead_exactly[w][slot] = up_to[(w - 1 + D) % D][slot] & ~up_to[(w - 1 + D) % D][slot+1];
+        end
       end
     end
   end
 
-  // slot limit, one-hot
+  // slot limit, one-hot and as "more than s"
   always_comb begin
     limit = '0;
     if (hold | (credits == 6'd0)) begin
@@ -182,58 +191,45 @@ module mof_select #(
     end else begin
       limit[{1'b0, credits[2:0]}] = 1'b1;
     end
+    for (int slot = 0; slot < 8; slot++) begin
+      limit_above[slot] = |(limit >> (slot + 1));
+    end
   end
 
-  // first stop
+  // leaving entries
+  // The walk stops at the candidate that would form slot L+1, or at the
+  // first candidate that waits. So an entry leaves when at most L candidates
+  // are at or before it and none of them waits.
   always_comb begin
     for (int w = 0; w < D; w++) begin
-      stop[w] = candidate[w] & ((|(limit & ahead[w])) | wait_consumer[w]);
-    end
-    for (int w = 0; w < D; w++) begin
-      upper_stopped[w] = |(stop & from_head & ({D{1'b1}} >> (D - 1 - w)));
-      lower_stopped[w] = |(stop & ~from_head & ({D{1'b1}} >> (D - 1 - w)));
-    end
-    for (int w = 0; w < D; w++) begin
-      stopped[w] = from_head[w] ? upper_stopped[w] : upper_stopped[D-1] | lower_stopped[w];
+      over_limit[w] = |(limit & up_to[w][9:1]);
     end
   end
 
-  assign leave = entry_valid & ~stopped;
+  assign leave = entry_valid & ~waited & ~over_limit;
 
-  // The window counts the leaving entries in age order. The stops are
-  // rotated rather than the leave bits, so that the count does not wait for
-  // the stop prefix in positions.
+  // leaving entries in age order, for the window's counts
   always_comb begin
     for (int age = 0; age < D; age++) begin
-      age_valid[age] = 1'b0;
-      age_stop[age] = 1'b0;
+      advance[age] = 1'b0;
       for (int w = 0; w < D; w++) begin
-        age_valid[age] = age_valid[age] | (head[w] & entry_valid[(w + age) % D]);
-        age_stop[age] = age_stop[age] | (head[w] & stop[(w + age) % D]);
+        advance[age] = advance[age] | (head[w] & leave[(w + age) % D]);
       end
     end
-    for (int age = 0; age < D; age++) begin
-      age_stopped[age] = |(age_stop & ({D{1'b1}} >> (D - 1 - age)));
-    end
   end
 
-  assign advance = age_valid & ~age_stopped;
-
   // slots in walk order
-  // Slot s is formed when the candidate with s in front of it exists and no
-  // candidate with at most s in front of it stops.
+  // Slot s is formed when the candidate with s in front of it exists, s is
+  // below the limit and no candidate up to it waits.
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
       logic present;
-      logic blocked;
       present = 1'b0;
-      blocked = 1'b0;
       for (int w = 0; w < D; w++) begin
         slot_select[slot][w] = candidate[w] & ahead_exactly[w][slot];
-        present = present | slot_select[slot][w];
-        blocked = blocked | (stop[w] & ~ahead[w][slot+1]);
+        present = present | (slot_select[slot][w] & ~waited[w]);
       end
-      slot_valid[slot] = present & ~blocked;
+      slot_valid[slot] = present & limit_above[slot];
     end
   end
 

@@ -27,7 +27,6 @@ module mof_window #(
   output logic [WINDOW_DEPTH-1:0][102:0]      entry_data,
   output logic [WINDOW_DEPTH-1:0]             entry_live,
   output logic [WINDOW_DEPTH-1:0]             head,
-  output logic [WINDOW_DEPTH-1:0]             from_head,
   output logic [4:0]                          window_count,
   output logic [8:0]                          taken
 );
@@ -69,8 +68,6 @@ module mof_window #(
   logic [D-1:0]     valid_next;
   logic [D-1:0]     live;
   logic [D-1:0]     live_next;
-  logic [D-1:0]     at_or_above_head;
-  logic [D-1:0]     at_or_above_next;
 
   logic [8:1]       taken_at_least;
   logic [3:0]       stream_taken;
@@ -171,13 +168,16 @@ module mof_window #(
   end
 
   // micro-ops taken from the stream
+  // With f positions free, x are taken when the entry x-f-1 places from the
+  // head leaves. That entry sits x-1 places after the tail, so the late leave
+  // bits only pass one multiplexer on the registered tail.
   assign free_count = 5'(D) - count;
 
   always_comb begin
     for (int x = 1; x <= 8; x++) begin
       taken_at_least[x] = free_count >= 5'(x);
-      for (int free = 0; free < x; free++) begin
-        taken_at_least[x] = taken_at_least[x] | ((free_count == 5'(free)) & advance[x-free-1]);
+      for (int w = 0; w < D; w++) begin
+        taken_at_least[x] = taken_at_least[x] | (tail[w] & leave[(w + x - 1) % D]);
       end
       taken_at_least[x] = taken_at_least[x] & (stream_count >= 6'(x));
     end
@@ -247,11 +247,10 @@ module mof_window #(
     end
   end
 
-  // registered select terms
+  // registered select term
   // The selector needs, early in its cycle, whether an entry's producer is
-  // still in the window and which positions lie at or above the head. Both
-  // are formed here from the next head and the refill, as the selector
-  // would form them from the registered state.
+  // still in the window. It is formed here from the next head and the
+  // refill, as the selector would form it from the registered state.
   always_comb begin
     for (int w = 0; w < D; w++) begin
       logic [5:0] link;
@@ -266,25 +265,18 @@ module mof_window #(
         live_next[w] = live_next[w] | (link[distance-1] & producer_in);
       end
       live_next[w] = live_next[w] & valid_next[w];
-      at_or_above_next[w] = 1'b0;
-      for (int v = 0; v <= w; v++) begin
-        at_or_above_next[w] = at_or_above_next[w] | next_head[v];
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
       live <= '0;
-      at_or_above_head <= '1;
     end else begin
       live <= live_next;
-      at_or_above_head <= at_or_above_next;
     end
   end
 
   assign entry_live = live;
-  assign from_head = at_or_above_head;
   assign entry_valid = valid;
   assign entry_claimed = claimed;
   assign window_count = count;
