@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/mof.toml
 
-.PHONY: all test ci picture function-checks bench mutants coverage throughput reset-xcheck
+.PHONY: all test ci picture function-checks bench mutants coverage throughput reset-xcheck signoff
 
 all: test
 
@@ -23,9 +23,10 @@ throughput:
 reset-xcheck:
 	scripts/reset_xcheck.sh
 
-# function checks in order, beside the flow
+# function checks in order, beside the flow; coverage since RTL freeze
 function-checks:
 	$(MAKE) bench
+	$(MAKE) coverage
 	$(MAKE) mutants
 	$(MAKE) reset-xcheck
 
@@ -33,6 +34,10 @@ function-checks:
 test ci: function-checks flow-ci
 
 include flow/flow.mk
+
+# the whole sign-off: flow to GDS, signoff and the project's own checks
+signoff:
+	scripts/make_signoff.sh
 
 # placement picture for the records
 picture: flow-place

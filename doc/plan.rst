@@ -229,9 +229,18 @@ one per large register group, sit at the trunk taps, their test enable on
 synchronous reset reaches the registers behind it. Per-entry write enables
 are hold multiplexers, not gates.
 
-The macros' clock pins are taken off the tree while it is built and hung
-on the register tree after, so they share the flip-flops' insertion delay
-instead of forming a separate early branch.
+The tree is built of ``BUFx12_ASAP7_75t_SL`` with balanced levels. At the
+slow corner each LVT level took about 38 ps, and the gated branches (clock
+gate plus five levels under it) reached 362 ps, so the SLVT buffer is used
+to stay under 350 ps. The tree's few hundred buffers hardly move the SLVT
+share.
+
+The macros' clock pins are taken off the tree while it is built, because
+the tree builder would give them a separate, early branch. Afterwards each
+macro gets a buffer of its own beside its clock pins, a twin of a free leaf
+buffer driven from the same net. Of the free leaves within 40 um the one
+whose input arrives earliest is copied, since the twin's own wire to the
+macro comes on top. The macros then share the flip-flops' insertion delay.
 
 .. list-table::
    :header-rows: 1

@@ -80,3 +80,23 @@ included). Records with the details are beside this file.
      - not run
      - 9,485
      - r05_repair_timing.rst
+   * - r06 clock tree trials on r04's placement
+     - a0a24ea RTL, 668dcf2 hooks (scratch copy)
+     - clock tree, no repair
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 
+     - r06_clock_tree_trials.rst
+   * - r07 leave bits from one prefix scan
+     - 9679dfb (scratch copy, 4 threads)
+     - placement and repair_design
+     - -22.8
+     - -0.1
+     - not run
+     - not run
+     - not run
+     - 9,415
+     - r07_leave_scan.rst
