@@ -158,9 +158,11 @@ Outline
 
 The core is a rectangle 1.6 times as tall as wide, sized from the measured
 cell area after synthesis at 48% starting utilization, with the sixteen
-macros (6.08 um by 16.8 um each, 1,634 um2 in all) counted in. The flow computes the outline from the synthesized area. With the
-9,547 um2 of the current synthesis (macros included) the core is
-113.2 um wide and 180.9 um tall, at 48.1%.
+macros (6.08 um by 16.8 um each, 1,634 um2 in all) counted in. The flow
+computes the outline from the synthesized area. With the 9,648 um2 of the
+frozen RTL's synthesis (macros included) the core is 113.832 um wide and
+181.980 um tall. With the 2 um margin the die is 117.901 um by
+186.242 um, 21,958.1 um2.
 
 Macros
 ------

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Rebuilds mof to GDS, runs signoff on it and the project's own checks; fails if any of them fails
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+results=build/flow/results/asap7/mof/base
+reports=build/flow/reports/asap7/mof/base
+mkdir -p build/make-signoff
+failed=()
+
+run() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@" > "build/make-signoff/$name.log" 2>&1; then
+    echo "== $name: pass"
+  else
+    echo "== $name: FAIL (build/make-signoff/$name.log)"
+    tail -5 "build/make-signoff/$name.log"
+    failed+=("$name")
+  fi
+}
+
+# The flow must finish before anything else can run.
+if ! scripts/flow_run.sh final 2>&1 | tee build/make-signoff/flow.log; then
+  echo "make signoff: FAIL, the flow stopped (build/make-signoff/flow.log)"
+  exit 1
+fi
+
+run signoff signoff run signoff/mof.toml --out build/signoff
+run scan_shift scripts/scan_shift.sh $results/6_final.v $reports/scan_chains.tsv
+run reset_xcheck scripts/reset_xcheck.sh
+run clock_tree scripts/clock_tree_report.sh $results/6_final.odb
+run rule_report scripts/rule_report.sh $results/6_final.odb
+run vt_mix scripts/vt_mix.sh $results/6_final.odb
+run throughput scripts/throughput_depths.sh 12 20
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "make signoff: FAIL in ${failed[*]}"
+  exit 1
+fi
+echo "make signoff: all passed"
