@@ -19,7 +19,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing and finishing
 
-export PRE_GLOBAL_ROUTE_TCL = $(MOF_ROOT)/flow/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(MOF_ROOT)/flow/pre_grt.tcl
 
 # The platform gives M8 and M9 no resistance, which stops the final drop
 # analysis.

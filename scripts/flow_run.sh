@@ -59,6 +59,7 @@ synth_inputs="$common flow/synth.mk $rtl"
 floorplan_inputs="$common $constraints flow/floorplan.mk flow/tracks.tcl"
 place_inputs="$common $constraints flow/place.mk flow/padding.tcl flow/supplies.tcl"
 cts_inputs="$place_inputs flow/cts.mk flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl"
+route_inputs="$cts_inputs flow/pre_grt.tcl"
 
 step canonicalize "$dont_use_synth" do-yosys-canonicalize 1_1_yosys_canonicalize.rtlil "$synth_inputs"
 step yosys "$dont_use_synth" do-yosys 1_2_yosys.v "$synth_inputs"
@@ -90,15 +91,15 @@ fi
 step cts "$dont_use_common" "do-4_1_cts do-4_cts" "4_cts.odb 4_cts.sdc" "$cts_inputs"
 [ "$target" = cts ] && exit 0
 
-step global_route "$dont_use_common" do-5_1_grt "5_1_grt.odb 5_1_grt.sdc" "$cts_inputs"
+step global_route "$dont_use_common" do-5_1_grt "5_1_grt.odb 5_1_grt.sdc" "$route_inputs"
 [ "$target" = grt ] && exit 0
 
 step detail_route "$dont_use_common" "do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
-  "5_2_route.odb 5_route.odb 5_route.sdc" "$cts_inputs"
+  "5_2_route.odb 5_route.odb 5_route.sdc" "$route_inputs"
 [ "$target" = route ] && exit 0
 
 step final "$dont_use_common" "do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
-  "6_final.odb 6_final.def 6_final.v 6_final.gds" "$cts_inputs flow/final.tcl"
+  "6_final.odb 6_final.def 6_final.v 6_final.gds" "$route_inputs flow/final.tcl"
 [ "$target" = final ] && exit 0
 
 echo "flow: unknown stage $target" >&2

@@ -72,15 +72,5 @@ reason = "the lockup latch where a chain passes from pclk to clk flip-flops, ope
 
 [[allow]]
 what = "unread_input"
-names = ["scan_in"]
-reason = "the chains are stitched before the clock tree; in the placed database the scan inputs still drive nothing"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the chains are stitched before the clock tree; in the placed database the RTL still ties the scan outputs low"
-
-[[allow]]
-what = "unread_input"
 names = ["apb_penable"]
 reason = "the APB side takes a transfer at apb_psel, from the setup or the access phase, so the enable carries nothing it needs"
