@@ -776,6 +776,13 @@ clocks running. Two synchronizer stages take up to three edges of the slower
 clock to see an assertion, and the other domain's toggle must have reached 0
 and crossed its synchronizer before the faster domain leaves reset.
 
+After ``rst_n`` falls, ``dec_ready`` is low from the second ``clk`` edge and
+``ren_valid`` and ``ren_uop`` are zero from the third (one edge later each if
+the fall is close to an edge), and after ``presetn`` falls ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` are zero from the third or fourth ``pclk``
+edge. Before that the outputs follow from the state that the block holds,
+which is unknown after power-up.
+
 After ``rst_n`` rises, the core-domain reset ends two or three ``clk``
 edges later, and ``dec_ready`` rises in the cycle after that. After
 ``presetn`` rises, the APB side is back two or three ``pclk`` edges later and

@@ -192,7 +192,6 @@ module mof_tb;
   int expected_depth = 16;
   int config_credits = RENAME_CREDITS;
   bit failed = 1'b0;
-  bit checking = 1'b0;
   longint cycle = 0;
   longint pclk_cycle = 0;
   real period_ns = 1.111;
@@ -201,6 +200,11 @@ module mof_tb;
   real watchdog_us = 400.0;
   longint trace_from = -1;
   longint trace_to = -1;
+
+  // The ports show the power-up state of the flip-flops until the synchronized reset has cleared
+  // them, up to four edges of the domain's clock after its reset port falls, so no port is judged before.
+  bit core_ports_known = 1'b0;
+  bit apb_ports_known = 1'b0;
 
   // decode side
   uop_t dec_queue[$];
@@ -1072,15 +1076,17 @@ module mof_tb;
 
   function automatic void check_core_rules();
     int shown = prefix_length(dut_ren_valid);
-    if (dut_ren_valid != 8'((1 << shown) - 1))
-      fail($sformatf("ren_valid %b is not a prefix", dut_ren_valid));
-    if (cycle == last_flush_cycle + 1 && dut_dec_ready)
-      fail("dec_ready high in the cycle after a flush");
-    if (cycle == last_flush_cycle + 2 && dut_ren_valid != '0)
-      fail("slots shown two cycles after a flush");
-    if (checking && core_reset_phase == 1 && cycle >= core_reset_assert_cycle + 3 && dut_dec_ready)
+    if (core_ports_known) begin
+      if (dut_ren_valid != 8'((1 << shown) - 1))
+        fail($sformatf("ren_valid %b is not a prefix", dut_ren_valid));
+      if (cycle == last_flush_cycle + 1 && dut_dec_ready)
+        fail("dec_ready high in the cycle after a flush");
+      if (cycle == last_flush_cycle + 2 && dut_ren_valid != '0)
+        fail("slots shown two cycles after a flush");
+    end
+    if (core_reset_phase == 1 && cycle >= core_reset_assert_cycle + 3 && dut_dec_ready)
       fail("dec_ready high while the core reset is seen");
-    if (checking && core_reset_phase == 1 && cycle >= core_reset_assert_cycle + 4 && dut_ren_valid != '0)
+    if (core_reset_phase == 1 && cycle >= core_reset_assert_cycle + 4 && dut_ren_valid != '0)
       fail("slots shown after the core reset had cleared the output register");
     if (core_reset_phase == 2) begin
       if (dut_ren_valid != '0)
@@ -1212,7 +1218,9 @@ module mof_tb;
     bit flush;
     longint taken_earlier;
     cycle++;
-    if (checking)
+    if (core_reset_phase == 1 && cycle >= core_reset_assert_cycle + 4)
+      core_ports_known = 1'b1;
+    if (core_ports_known)
       compare_core();
     check_core_rules();
     taken_earlier = taken_total;
@@ -1246,7 +1254,7 @@ module mof_tb;
     for (int k = 0; k < 8; k++)
       per_class[k] = 0;
     for (int k = 0; k < 8; k++)
-      if (dut_ren_valid[k] && dut_ren_uop[120 * k + 92])
+      if (core_ports_known && dut_ren_valid[k] && dut_ren_uop[120 * k + 92])
         per_class[dut_ren_uop[120 * k + 93 +: 3]]++;
     for (int k = 0; k < 8; k++)
       if (per_class[k] > max_slots_in_cycle[k])
@@ -1370,8 +1378,7 @@ module mof_tb;
       fail("apb_pslverr high without apb_pready");
     if (apb_reset_phase == 1 && pclk_cycle >= apb_reset_assert_pclk + 4 && (dut_apb_pready || dut_apb_pslverr))
       fail("APB response while presetn is seen");
-    if (checking && !dut_apb_pready && dut_apb_prdata !== last_prdata && presetn &&
-        pclk_cycle > apb_reset_release_pclk + 4)
+    if (!dut_apb_pready && dut_apb_prdata !== last_prdata && presetn && pclk_cycle > apb_reset_release_pclk + 4)
       fail("apb_prdata changed between transfers");
     last_prdata = dut_apb_prdata;
   endfunction
@@ -1435,13 +1442,15 @@ module mof_tb;
 
   function automatic void pclk_step();
     pclk_cycle++;
+    if (apb_reset_phase == 1 && pclk_cycle >= apb_reset_assert_pclk + 4)
+      apb_ports_known = 1'b1;
     if (cycle >= trace_from && cycle <= trace_to)
       $display("trace pclk %0d: presetn=%b rst_n=%b psel=%b penable=%b pwrite=%b paddr=%h state=%0d pready=%b/%b pslverr=%b prdata=%h",
                pclk_cycle, presetn, rst_n, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_state, dut_apb_pready,
                model_apb_pready, dut_apb_pslverr, dut_apb_prdata);
-    if (checking)
+    if (apb_ports_known)
       compare_apb();
-    if (checking)
+    if (apb_ports_known)
       check_apb_rules();
     if (apb_random_traffic && request_queue.size() == 0 && $urandom_range(7) == 0)
       void'(random_request());
@@ -1663,9 +1672,7 @@ module mof_tb;
         fused_intended[k] = 0;
         max_slots_in_cycle[k] = 0;
       end
-      #50.0;
-      checking = 1'b1;
-      #10.0;
+      #60.0;
       wait_quiet();
       rst_n = 1'b1;
       presetn = 1'b1;
