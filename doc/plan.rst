@@ -146,9 +146,9 @@ The depth is chosen within 12 to 20 to come nearest 50,000 placed
 instances, fill, decap and tap cells not counted. Depth 16 gave the fewest
 cells of the three synthesized (12, 16 and 20), because a depth of 12 needs
 a larger prefetch queue and a bank multiplexer on every window entry. The
-current RTL at depth 16 synthesizes to 62,333 cells with 9,329
-flip-flops and seven clock gates, and places as 66,867 instances, which
-is above the plan's 50,000 (run records r01 and r04).
+frozen RTL at depth 16 synthesizes to 62,976 cells with 9,314
+flip-flops and seven clock gates, and places as 65,593 instances, which
+is above the plan's 50,000 (run records r01 and r07).
 
 Floorplan
 =========
