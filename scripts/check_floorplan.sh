@@ -4,7 +4,9 @@ set -euo pipefail
 
 # Seen to fail on a copy of the placed database with bank 0 half 1 turned MY
 # and dec_uop[5] moved to the east edge: wrong orientation, pins not facing
-# west, a 23.9 um channel, cells in a keep-out and a port off its edge.
+# west, a 23.9 um channel, cells in a keep-out and a port off its edge. The
+# chain walk failed on a copy of the clock-tree database with one scan input
+# moved to its flip-flop's data net ("chains hold 9312 of 9314").
 cd "$(dirname "$0")/.."
 
 odb=${1:?usage: check_floorplan.sh PLACED.odb [SYNTHESIZED.odb]}

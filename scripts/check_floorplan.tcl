@@ -395,33 +395,56 @@ note "scan flip-flops: [llength $scan_flops], plain flip-flops: $plain_flops"
 if {$plain_flops} {
   fail "$plain_flops flip-flops without scan"
 }
+# The chains are stitched once the scan inputs drive something. Each scan
+# input is traced back through buffers and lockup latches to the flip-flop
+# or port that feeds it, and the chains are then followed from the ports.
+proc scan_source {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match DLL* $master]} {
+      set net [[$driver findITerm D] getNet]
+    } else {
+      return [$driver getName]
+    }
+  }
+  return ""
+}
+
 set stitched 0
-set heads {}
-foreach inst $scan_flops {
-  set scan_net [[$inst findITerm SI] getNet]
-  set data_net [[$inst findITerm D] getNet]
-  if {$scan_net ne "NULL" && $scan_net ne $data_net} {
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [$block findNet "scan_in\[$chain\]"]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
     incr stitched
   }
 }
 if {$stitched == 0} {
   note "scan chains: not stitched yet"
 } else {
+  set next [dict create]
+  foreach inst $scan_flops {
+    dict set next [scan_source [[$inst findITerm SI] getNet]] [$inst getName]
+  }
   set lengths {}
   for {set chain 0} {$chain < 8} {incr chain} {
-    set net [$block findNet "scan_in\[$chain\]"]
+    set current "scan_in\[$chain\]"
     set length 0
-    while {$net ne "NULL"} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [[[$iterm getInst] findITerm QN] getNet]
-          incr length
-          break
-        }
-      }
-      set net $next
-      if {$length > [llength $scan_flops]} break
+    while {[dict exists $next $current] && $length <= [llength $scan_flops]} {
+      set current [dict get $next $current]
+      incr length
     }
     lappend lengths $length
   }
