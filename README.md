@@ -17,63 +17,78 @@ merge brown, other logic grey.
 
 ## Status
 
-The block is **not signed off**. The RTL, reference model and testbench
-are complete at full size (`WINDOW_DEPTH` 16). The flow reaches detailed
-placement; clock tree, routing, GDS and the whole sign-off run are not done
-yet. Placed timing misses its trial bound (see below).
+The block is **not signed off**. The RTL is frozen at commit 9679dfb
+(`WINDOW_DEPTH` 16); later RTL changes need a reason from a report, a
+review or a failing test. Run r08 takes the frozen RTL through scan
+stitching, the clock tree and global routing; detailed routing, GDS and
+the whole `signoff` run of the routed block are in progress and not
+recorded yet.
+
+The 48% starting utilization of the frozen RTL gives a die of
+117.901 um by 186.242 um (21,958.1 um2), with the core 113.832 um by
+181.980 um, 2 um inside it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| micro-ops in per kcycle, fusion on | at least 8,000 | 8,000 | bench `workload`, 23a803b |
-| slots out per kcycle, fusion off | at least 8,000 | 8,000 | bench `workload`, 23a803b |
-| latency, buffer empty | at most 10 cycles | 7 | bench `workload`, 23a803b |
-| throughput at depth 12 and 20 | 8,000 | 12: 7,903 in, 8,000 out; 20: 8,000 in, 8,000 out | `make throughput`, 23a803b |
-| bench runs | all pass | 10 of 10 | `make bench`, 23a803b |
-| RTL coverage | 90% lines and branches | 100% lines, 99.3% branches | `signoff --only coverage`, 23a803b |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20 | `make mutants`, 23a803b |
-| placed instances (no fill, decap or tap) | about 50,000 | 66,867 | r04, a0a24ea |
-| worst setup slack at SS after placement | about -55 ps | -170.7 ps after `repair_design` (test command); -74.2 ps after `repair_timing` | r04 and r05, a0a24ea |
-| starting utilization, aspect | 48%, 1.6 | 48.1%, 1.6 | r04, a0a24ea |
-| SLVT share | at most 25% | 8.3% | floorplan check, r04, a0a24ea |
+| micro-ops in per kcycle, fusion on | at least 8,000 | 8,000 | bench `workload`, 8091819 |
+| slots out per kcycle, fusion off | at least 8,000 | 8,000 | bench `workload`, 8091819 |
+| latency, buffer empty | at most 10 cycles | 7 | bench `workload`, 8091819 |
+| throughput at depth 12 and 20 | 8,000 | 12: 7,903 in, 8,000 out; 20: 8,000 in, 8,000 out | `make throughput`, 9679dfb |
+| bench runs, RTL | all pass | 10 of 10 | `make bench`, 8091819 |
+| gate-level runs, synthesized and clock-tree netlists | all pass | 20 of 20 | `signoff --only gatesim`, 8091819 |
+| RTL coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage`, 8091819 |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants`, 8091819 |
+| scan chains | 8 within 5% | 1,165 or 1,164 flip-flops each, one lockup latch | r08, 4f206b0 |
+| placed instances (no fill, decap or tap) | about 50,000 | 65,593 | r07 and r08, 9679dfb |
+| setup slack at SS after placement | about -55 ps | -22.8 ps after `repair_design` | r07 and r08, 9679dfb |
+| clock insertion at SS, TT, FF | at most 350 ps | 213.7, 162.4, 133.3 ps (placement estimate) | r08, 4f206b0 |
+| clock skew at SS, TT, FF | at most 80 ps | 43.8, 33.6, 27.7 ps (placement estimate) | r08, 4f206b0 |
+| global route overflow | none | none | r08, 4f206b0 |
+| starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r08, 9679dfb |
+| SLVT share | at most 25% | 8.3% after placement | floorplan check, r04 |
 
 The run table and the records of each run are in `runs/`.
 
 ### Closed
 
 - Specification of the ports and registers, implementation plan and design
-  review (`doc/`), with the four cases of the second review settled.
+  review (`doc/`).
 - Reference model and self-checking bench; `signoff` lock, design, bench,
-  coverage and mutants pass.
+  coverage and mutants pass, and gate-level simulation passes on the
+  synthesized and clock-tree netlists.
 - Constraints for the `func` and `shift` modes; `signoff --early` passes
   sdc, constrained and exceptions in both modes on the placed database.
 - Floorplan, macro columns, pins by side, power grid on M8 and M9, padding
   of cells with six or more signal pins, reserved M6 and M7 tracks, scan
   flip-flops; the floorplan check passes.
+- Eight scan chains stitched by location before the clock tree, with a
+  lockup latch between the `pclk` and `clk` flip-flops; the scan shift
+  simulation passes on the clock-tree netlist.
+- Clock tree on M6 and M7 with the macros on twin leaves; global routing
+  without overflow.
 
 ### Open
 
-- Placed setup slack at SS is -74.2 ps after `repair_timing` (-170.7 ps
-  after `repair_design`, the test command's database) against the trial
-  bound of about -55 ps. The worst paths run from the window's live bits
-  through the selection walk into the refill and the crossbar; the next RTL
-  change is in `runs/r04_placement_restructured.rst`.
-- 66,867 placed instances against about 50,000. Depth 16 is the smallest
+- Detailed routing, fill, GDS and the whole `signoff` run of the routed
+  block (run r08 in progress).
+- 65,593 placed instances against about 50,000. Depth 16 is the smallest
   of the three depths synthesized (`runs/r01_window_depth.rst`).
 - At `WINDOW_DEPTH` 12 a fusing stream holds 7,903 micro-ops per kcycle,
   not 8,000: the window refill takes at most eight a cycle (design review
   R3). Depths 14 and up hold 8,000.
-- One mutant of the selection walk and three of the pair-check history
-  survive. The three history mutants only write fields of a lane whose
-  valid bit stays clear, which we believe changes no output; not proved.
+- Mutant survivors: one of the selection walk, three of the pair-check
+  history and one of the window's refill count (`tail[15]` in the
+  one-taken term). We believe none changes an output; none is proved.
 - Class 7 (compare and branch) fuses with the fused slot writing the
   producer's destination, because a branch writes no register. This
   reading of the first fusion condition is an open question for the
   customer; the class is off after reset.
-- Scan chains, clock tree, routing, GDS, hold, IR drop, DRC, LVS and the
-  whole `signoff` run.
+- The test command takes about 36 minutes on a clean checkout, over the
+  20 minutes aimed at.
 
 `signoff/pending` lists the open items that the project's own scripts
-measure.
+measure. The SDC sets no limit on clock-path slew, so the project has no
+clock slew script; `signoff`'s clock check holds the clock pins' slew.
 
 ## Tools
 
@@ -87,11 +102,20 @@ if a tool without a package is missing.
 ## Building and testing
 
 The test command is `make -j2 test`; `.ci/run` calls it on every landing.
-One half runs the `signoff` lock, design, bench and mutants checks and the
-four-state reset simulation; the other runs the flow through placement,
-its gates (unconstrained endpoints, unmatched constraints, macro legality,
-unconnected supplies), `signoff --early` on the placed database and the
-floorplan check. A clean run took 34 minutes on 15 cores (most of it timing-driven global placement), over the 20 minutes aimed at.
+One half runs the `signoff` lock, design, bench, coverage and mutants
+checks and the four-state reset simulation; the other runs the flow
+through placement, its gates (unconstrained endpoints, unmatched
+constraints, macro legality, unconnected supplies), `signoff --early` on
+the placed database and the floorplan check. A clean run took 34 minutes
+on 15 cores before coverage joined it, most of it timing-driven global
+placement, over the 20 minutes aimed at.
+
+`make signoff` rebuilds the block to GDS (every step whose inputs changed),
+runs the whole `signoff` and then the project's own checks: the scan shift
+simulation, the four-state reset simulation, the clock tree report
+(insertion and skew at SS, TT and FF), the rule report of the three added
+rules, the Vt mix and utilization, and the throughput at depths 12 and 20.
+It fails if any of them fails.
 
 | Command | What it does |
 |---|---|
@@ -102,6 +126,8 @@ floorplan check. A clean run took 34 minutes on 15 cores (most of it timing-driv
 | `make flow-place` | synthesis, floorplan and placement in `build/flow` |
 | `make flow-report` | slack, size and worst paths of the placed database |
 | `make flow-ci` | the flow's part of the test command |
+| `make flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the flow to the clock tree, global route, detailed route, or GDS |
+| `make signoff` | the flow to GDS, `signoff` and every project check |
 | `make picture` | `runs/mof_placed.png` from the placed database |
 
 `build/` holds every result; a flow step runs again only when the content
