@@ -100,3 +100,13 @@ included). Records with the details are beside this file.
      - not run
      - 9,415
      - r07_leave_scan.rst
+   * - r08 frozen RTL, first full pass
+     - 9679dfb RTL, 668dcf2 to f70a917 flow
+     - global route done; detailed route running (41,640 violations after its first iteration)
+     - -46.0 at global route
+     - 
+     - -7.3 at global route
+     - 0 (third try)
+     - not finished
+     - 10,388
+     - r08_first_full_pass.rst

@@ -33,6 +33,7 @@ run reset_xcheck scripts/reset_xcheck.sh
 run clock_tree scripts/clock_tree_report.sh $results/6_final.odb
 run rule_report scripts/rule_report.sh $results/6_final.odb
 run vt_mix scripts/vt_mix.sh $results/6_final.odb
+run column_m6 scripts/column_m6.sh $results/5_1_grt.odb
 run throughput scripts/throughput_depths.sh 12 20
 
 if [ ${#failed[@]} -gt 0 ]; then
