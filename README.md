@@ -70,7 +70,9 @@ The run table and the records of each run are in `runs/`.
 ### Open
 
 - Detailed routing, fill, GDS and the whole `signoff` run of the routed
-  block (run r08 in progress).
+  block. Run r08's detailed route left 41,640 violations after its first
+  iteration and 11,209 after its second, mostly end-of-line rules on M2
+  and M3, and had not finished when this was written.
 - 65,593 placed instances against about 50,000. Depth 16 is the smallest
   of the three depths synthesized (`runs/r01_window_depth.rst`).
 - At `WINDOW_DEPTH` 12 a fusing stream holds 7,903 micro-ops per kcycle,
@@ -83,8 +85,9 @@ The run table and the records of each run are in `runs/`.
   producer's destination, because a branch writes no register. This
   reading of the first fusion condition is an open question for the
   customer; the class is off after reset.
-- The test command takes about 36 minutes on a clean checkout, over the
-  20 minutes aimed at.
+- The test command took 34 minutes on a clean checkout on 15 cores before
+  coverage joined it, and 42 minutes with coverage on four cores beside a
+  routing run, over the 20 minutes aimed at.
 
 `signoff/pending` lists the open items that the project's own scripts
 measure. The SDC sets no limit on clock-path slew, so the project has no
