@@ -101,10 +101,40 @@ The first iteration left 41,640 violations, most on M2 and M3
    Short                0   3267    193   1679     39    413     30    359      8    277      5     75
    eolKeepOut           0  13458      0   2839      0   1509      0    186      0    276      0      0
 
-The second iteration brought them to 11,209 and the router went on. The
-detailed route had not finished when this record was written, so fill,
-GDS, the routed clock tree report, the rule report, the Vt mix on the
-final layout and the whole ``signoff`` run are not recorded here.
+Each iteration took 40 to 50 minutes at 8 threads and about 25 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+   * - 1
+     - 41,640
+   * - 2
+     - 11,209
+   * - 3
+     - 9,794
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0    624      0    275      0    133      0     27      0      1      0      1
+   Metal Spacing      208    189      0   1281      0    135      0     26      0     16      0      1
+   Short                0    552     38    565      5    211      2     16      0    181      0      0
+   eolKeepOut           0   3114      0    848      0    687      0    105      0      3      0      3
+
+The router was still working when this record was written, so fill, GDS,
+the routed clock tree report, the rule report, the Vt mix on the final
+layout and the whole ``signoff`` run are not recorded here.
+
+Almost all of what is left lies on M2 to M4 and is end-of-line and
+spacing between wires that reach cell pins, which points at pin access
+in crowded rows rather than at the M6 and M7 budget. Placement packs the
+cells to the global placer's target density of 0.70 while the core as a
+whole is at about 50%, and the padded cells add their sites on top. The
+next run lowers the target density so that the rows are filled more
+evenly, and judges it at global routing and on the first iterations of
+detailed routing before letting the router run on.
 
 What failed or went unchecked
 =============================

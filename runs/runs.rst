@@ -102,7 +102,7 @@ included). Records with the details are beside this file.
      - r07_leave_scan.rst
    * - r08 frozen RTL, first full pass
      - 9679dfb RTL, 668dcf2 to f70a917 flow
-     - global route done; detailed route running (41,640 violations after its first iteration)
+     - global route done; detailed route not finished (9,794 violations after its third iteration)
      - -46.0 at global route
      - 
      - -7.3 at global route

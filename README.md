@@ -71,8 +71,10 @@ The run table and the records of each run are in `runs/`.
 
 - Detailed routing, fill, GDS and the whole `signoff` run of the routed
   block. Run r08's detailed route left 41,640 violations after its first
-  iteration and 11,209 after its second, mostly end-of-line rules on M2
-  and M3, and had not finished when this was written.
+  iteration, 11,209 after its second and 9,794 after its third, mostly
+  end-of-line and spacing rules on M2 to M4, at about 45 minutes an
+  iteration, and had not finished when this was written. The next run
+  lowers placement's target density of 0.70 (`runs/r08_first_full_pass.rst`).
 - 65,593 placed instances against about 50,000. Depth 16 is the smallest
   of the three depths synthesized (`runs/r01_window_depth.rst`).
 - At `WINDOW_DEPTH` 12 a fusing stream holds 7,903 micro-ops per kcycle,
