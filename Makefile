@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/mof.toml
 
-.PHONY: all test ci picture function-checks bench mutants coverage throughput reset-xcheck signoff
+.PHONY: all test ci picture function-checks bench mutants mutant-proofs coverage throughput reset-xcheck signoff
 
 all: test
 
@@ -13,6 +13,10 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff-mutants
+
+# equivalence proofs of the surviving mutants, about an hour, outside CI
+mutant-proofs:
+	tests/mutants/run.sh
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff-coverage

@@ -2594,6 +2594,60 @@ module mof_tb;
       drain(200);
     endtask
 
+    // A producer leaves alone, two places before the window entry `target`. Its consumer then
+    // stands `age` places behind the head, where the window's head cuts the link, and the dead
+    // producer position holds the fourteenth entry after the head. One credit fuses the micro-op
+    // before the head and leaves its consumer claimed, and seven slots of pairs and the dead
+    // consumer come first, so eight credits walk the full window as far as that entry. It must
+    // leave as a single, not fused with the consumer of the dead link.
+    task dead_link_deep_walk(int target, int age);
+      uop_t entries[17];
+      int producer_class = $urandom_range(6);
+      int producer_register = next_case_register();
+      int producer_other = int'(spare_register(0));
+      int claimed_age = (age == 1) ? 2 : 1;
+      int free_ages[$];
+      int first_class = $urandom_range(6);
+      int first_register = next_case_register();
+      int first_other = int'(spare_register(0));
+      fill_window_from((target + expected_depth - 2) % expected_depth);
+      dec_queue.push_back(producer_uop(producer_class, producer_register));
+      wait_taken();
+      wait_cycles(12);
+      credit_grant = 1;
+      wait_cycles(12);
+
+      // ages -1 to 15 from the new head
+      entries[0] = producer_uop(first_class, first_register);
+      entries[claimed_age + 1] = consumer_uop(first_class, first_register, first_other);
+      entries[age + 1] = consumer_uop(producer_class, producer_register, producer_other);
+      /* verilator unroll_disable */
+      for (int k = 0; k < 14; k++)
+        if (k != age && k != claimed_age)
+          free_ages.push_back(k);
+      /* verilator unroll_disable */
+      for (int k = 0; k < free_ages.size(); k += 2) begin
+        int class_id = $urandom_range(6);
+        int r = next_case_register();
+        entries[free_ages[k] + 1] = producer_uop(class_id, r);
+        entries[free_ages[k + 1] + 1] = consumer_uop(class_id, r, int'(spare_register(0)));
+      end
+      entries[15] = filler_uop(0, 0);
+      entries[16] = filler_uop(0, 0);
+      /* verilator unroll_disable */
+      for (int k = 0; k < 17; k++)
+        dec_queue.push_back(entries[k]);
+      wait_taken();
+      wait_cycles(20);
+      credit_grant = 1;
+      wait_cycles(10);
+      credit_grant = 8;
+      wait_cycles(10);
+      credit_mode = CREDIT_NOW;
+      credit_grant = 0;
+      drain(200);
+    endtask
+
     task test_stall();
       int latency;
       credit_mode = CREDIT_NOW;
@@ -2631,6 +2685,12 @@ module mof_tb;
         claimed_walk(target, 1'b1);
         claimed_walk(target, 1'b0);
       end
+
+      // dead links whose old producer position is reached by a deep walk, at every head position
+      /* verilator unroll_disable */
+      for (int target = 0; target < expected_depth; target++)
+        for (int age = 0; age <= 4; age++)
+          dead_link_deep_walk(target, age);
       expect_fusion = 1'b0;
 
       // partial groups after sustained traffic, then decode stalls
