@@ -9,3 +9,6 @@ source [file join [file dirname [info script]] padding.tcl]
 # the two layers keep 10% for the detailed router instead.
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
+
+# The macro pin edges take about 30 rip-up iterations to clear.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 60 -congestion_report_iter_step 5 -verbose"

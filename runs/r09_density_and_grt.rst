@@ -1,0 +1,101 @@
+=========================================
+r09: lower placement density, global route
+=========================================
+
+Run
+===
+
+The frozen RTL (commit 9679dfb) with ``PLACE_DENSITY`` lowered from 0.70 to
+0.65 in ``flow/place.mk``, through placement, the clock tree and global
+routing at 8 threads. Global routing was tried with four settings of the
+layer derating (``flow/pre_grt.tcl``), on this placement and on r08's, at 5
+or 8 threads side by side.
+
+Placement and clock tree
+========================
+
+With the global placer's padding the movable cells fill 61.9% of the free
+core area. At a target of 0.70, which timing-driven placement raised to
+0.76, r08 packed the middle of the core and left its edges half empty. At
+0.65 (raised to 0.71) the rows fill more evenly, and the wires get longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - r08 (0.70)
+     - r09 (0.65)
+   * - placed WNS after ``repair_design``
+     - -22.8 ps
+     - -82.9 ps
+   * - placed TNS, violating endpoints
+     - -0.1 ns, 11
+     - -11.5 ns, 512
+   * - setup WNS after the tree, before and after repair
+     - -49.5 ps, +0.45 ps
+     - -139.2 ps, +0.15 ps
+   * - hold endpoints after the tree, area of hold buffers
+     - 2,841, +3.5%
+     - 3,077, +3.4%
+   * - tree step
+     - 1,474 s
+     - 1,777 s
+
+The worst placed path runs, as in r07 and r08, from the buffer's group age
+bits through the selection walk into ``window.entry_live``.
+
+Global routing
+==============
+
+Every overflow that was left lies in the two gcell columns over the macro
+pins (x 7.4 um and 39.9 um), where M1 to M4 are macro obstruction and only
+M6 crosses. The decode bus crosses column 0 and the capture outputs cross
+column 1 there, on about 95% of the free M6 tracks (r08), so the outcome
+depends on the rip-up order more than on the derating of the other layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derating (share of each layer withheld)
+     - Placement
+     - Overflowing gcells
+   * - M2 0.50, M3 0.40, M4 and M5 0.25, M6 and M7 0.10
+     - r08
+     - 196 after 20 rip-up iterations, stopped
+   * - M2 and M3 0.35, the rest as above
+     - r08, r09
+     - 77 after 35, 100 after 25, stopped
+   * - as above away from the macros, 0.25 within 3 um of the columns
+     - r08, r09
+     - 78 after 40, 92 after 50, stopped
+   * - 0.05 everywhere, the derating above set by region away from the macros
+     - r08, r09
+     - 877 after 5, 200 after 10, stopped
+   * - r08's: M2 to M5 0.25, M6 and M7 0.10
+     - r09
+     - none after about 33 iterations
+
+The region adjustments withheld more than was asked (28% of M6 in all,
+against about 10%), so the fourth row says little. The run goes on with
+r08's derating and 60 rip-up iterations allowed instead of 30
+(``GLOBAL_ROUTE_ARGS`` in ``flow/pre_grt.tcl``).
+
+.. code-block:: text
+
+   M2              502240        271970           54.15%             0 /  0 /  0
+   M3              698003        493811           70.75%             0 /  0 /  0
+   M4              535915        186590           34.82%             0 /  0 /  0
+   M5              534765        302898           56.64%             0 /  0 /  0
+   M6              358463         62376           17.40%             0 /  0 /  0
+   M7              370391        123786           33.42%             0 /  0 /  0
+   Total          2999777       1441431           48.05%             0 /  0 /  0
+
+What failed or went unchecked
+=============================
+
+- The lower density cost 60 ps of placed slack, which the tree's repair
+  recovered. M3 is loaded more than in r08 (70.8% against 66.2%).
+- The M6 budget over the macro columns is the floorplan's limit. Global
+  routing converged with r08's derating on both placements, after 28 and
+  about 33 rip-up iterations, and with none of the other settings. No
+  setting of the other layers removed the overflow at the pins.
