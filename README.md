@@ -37,7 +37,7 @@ The 48% starting utilization of the frozen RTL gives a die of
 | bench runs, RTL | all pass | 10 of 10 | `make bench`, 8091819 |
 | gate-level runs, synthesized and clock-tree netlists | all pass | 20 of 20 | `signoff --only gatesim`, 8091819 |
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage`, 8091819 |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants`, 8091819 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20; the four survivors proved equivalent | `signoff --only mutants` and `make mutant-proofs`, cff90d9 |
 | scan chains | 8 within 5% | 1,165 or 1,164 flip-flops each, one lockup latch | r08, 4f206b0 |
 | placed instances (no fill, decap or tap) | about 50,000 | 65,593 | r07 and r08, 9679dfb |
 | setup slack at SS after placement | about -55 ps | -22.8 ps after `repair_design` | r07 and r08, 9679dfb |
@@ -80,9 +80,6 @@ The run table and the records of each run are in `runs/`.
 - At `WINDOW_DEPTH` 12 a fusing stream holds 7,903 micro-ops per kcycle,
   not 8,000: the window refill takes at most eight a cycle (design review
   R3). Depths 14 and up hold 8,000.
-- Mutant survivors: one of the selection walk, three of the pair-check
-  history and one of the window's refill count (`tail[15]` in the
-  one-taken term). We believe none changes an output; none is proved.
 - Class 7 (compare and branch) fuses with the fused slot writing the
   producer's destination, because a branch writes no register. This
   reading of the first fusion condition is an open question for the
@@ -126,6 +123,7 @@ It fails if any of them fails.
 |---|---|
 | `make bench` | `signoff run signoff/mof.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | those `signoff` checks |
+| `make mutant-proofs` | equivalence proofs of the four surviving mutants (about an hour, outside CI) |
 | `make throughput` | the workload run at `WINDOW_DEPTH` 12 and 20 |
 | `make reset-xcheck` | four-state reset simulation in Icarus |
 | `make flow-place` | synthesis, floorplan and placement in `build/flow` |
