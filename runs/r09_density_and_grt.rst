@@ -90,6 +90,45 @@ r08's derating and 60 rip-up iterations allowed instead of 30
    M7              370391        123786           33.42%             0 /  0 /  0
    Total          2999777       1441431           48.05%             0 /  0 /  0
 
+Global routing with repair took 2 h 8 min (``repair_timing`` on the worst
+tenth of the setup endpoints reached -39.1 ps, and hold repair at a 10 ps
+margin ended at +10.0 ps with 2.5% more area).
+
+Detailed routing
+================
+
+The router ran at 8 threads from the global route above. The density made
+almost no difference to it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violations after iteration
+     - r08 (0.70)
+     - r09 (0.65)
+   * - 1
+     - 41,640
+     - 40,448
+   * - 2
+     - 11,209
+     - 9,205
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   EOL                  0    695      0    242      0     95      0     18      0      0      0
+   Metal Spacing      202    181      0   1200      0    117      0     17      0      7      0
+   Short                0    548     19    565      1    145      2      6      0    155      0
+   eolKeepOut           0   3078      0    758      0    464      0     75      0      0      0
+
+Each iteration took 34 to 46 minutes at about 25 GB. The violations lie on
+M2 to M4 around the cell pins as before, so the rows' density is not their
+main cause. Global routing put 854 mm of wire into a 22,000 um2 die and
+loaded M3 to 71% and M2 to 54% of their derated capacity: the wiring of the
+window and the crossbar comes close to what the 48% floorplan carries below
+M5. ``DETAILED_ROUTE_END_ITERATION`` counts from 0, so the setting of 2
+in ``flow/cts.mk`` lets the router run a third iteration.
+
 What failed or went unchecked
 =============================
 

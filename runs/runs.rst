@@ -110,3 +110,13 @@ included). Records with the details are beside this file.
      - not finished
      - 10,388
      - r08_first_full_pass.rst
+   * - r09 placement density 0.65
+     - 9679dfb RTL, 8eb00ac flow
+     - detailed route, two iterations recorded
+     - -39.1 at global route
+     - 
+     - +10.0 at global route
+     - 0 (r08's derating; four other deratings overflowed)
+     - 9,205 after the second iteration
+     - 
+     - r09_density_and_grt.rst

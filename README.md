@@ -19,9 +19,11 @@ merge brown, other logic grey.
 
 The block is **not signed off**. The RTL is frozen at commit 9679dfb
 (`WINDOW_DEPTH` 16); later RTL changes need a reason from a report, a
-review or a failing test. Run r08 takes the frozen RTL through scan
-stitching, the clock tree and global routing; detailed routing, GDS and
-the whole `signoff` run of the routed block are in progress and not
+review or a failing test. Run r09 takes the frozen RTL with placement's
+target density at 0.65 through scan stitching, the clock tree, global
+routing without overflow and detailed routing, whose first two iterations
+left 40,448 and 9,205 violations (`runs/r09_density_and_grt.rst`). Fill,
+GDS and the whole `signoff` run of the routed block follow it and are not
 recorded yet.
 
 The 48% starting utilization of the frozen RTL gives a die of
@@ -69,12 +71,20 @@ The run table and the records of each run are in `runs/`.
 
 ### Open
 
-- Detailed routing, fill, GDS and the whole `signoff` run of the routed
-  block. Run r08's detailed route left 41,640 violations after its first
-  iteration, 11,209 after its second and 9,794 after its third, mostly
-  end-of-line and spacing rules on M2 to M4, at about 45 minutes an
-  iteration, and had not finished when this was written. The next run
-  lowers placement's target density of 0.70 (`runs/r08_first_full_pass.rst`).
+- Detailed routing does not converge. Run r08 (density 0.70) left
+  41,640, 11,209 and 9,794 violations after its first three iterations,
+  r09 (0.65) 40,448 and 9,205 after two, nearly all end-of-line and
+  spacing rules on M2 to M4 around cell pins, at 35 to 50 minutes an
+  iteration on 8 threads. Lowering the density did not change the first
+  iteration, so crowded rows are not the main cause. Global routing loads M3 to
+  71% and M2 to 54% of their derated capacity: the wiring of the window and
+  crossbar is near what the 48% floorplan carries on the lower layers.
+  The flow stops the router after its third iteration
+  (`DETAILED_ROUTE_END_ITERATION` 2 is the index of the last one).
+- Global routing converges only with the platform's derating of M2 to M5,
+  after about 30 rip-up iterations: the gcells over the macro pins, where
+  only M6 crosses the columns, stay at capacity. Four heavier deratings of
+  M2 and M3 left 77 to 200 overflowing gcells there.
 - 65,593 placed instances against about 50,000. Depth 16 is the smallest
   of the three depths synthesized (`runs/r01_window_depth.rst`).
 - At `WINDOW_DEPTH` 12 a fusing stream holds 7,903 micro-ops per kcycle,
