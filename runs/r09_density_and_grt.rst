@@ -121,7 +121,8 @@ almost no difference to it:
    Short                0    548     19    565      1    145      2      6      0    155      0
    eolKeepOut           0   3078      0    758      0    464      0     75      0      0      0
 
-Each iteration took 34 to 46 minutes at about 25 GB. The violations lie on
+The third iteration left 8,441. Each iteration took 34 to 46 minutes at
+about 25 GB. The violations lie on
 M2 to M4 around the cell pins as before, so the rows' density is not their
 main cause. Global routing put 854 mm of wire into a 22,000 um2 die and
 loaded M3 to 71% and M2 to 54% of their derated capacity: the wiring of the
@@ -129,9 +130,215 @@ window and the crossbar comes close to what the 48% floorplan carries below
 M5. ``DETAILED_ROUTE_END_ITERATION`` counts from 0, so the setting of 2
 in ``flow/cts.mk`` lets the router run a third iteration.
 
+Routed block and sign-off
+=========================
+
+Fill, the final report and the GDS took 7.5 minutes. The whole ``signoff``
+run (``signoff run signoff/mof.toml --record -j 12``) on that database and
+the project's scripts gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup, ``func``, SS
+     - -123.6 ps, 299 of 20,299 endpoints, -5.50 ns in all, from
+       ``buffer.capture_uop`` through the selection walk to ``window.entry_live``
+   * - hold, FF and TT, both modes
+     - -18.3 ps (FF), 12 endpoints, all from the decode inputs to
+       ``buffer.input_lane``; scan shift paths meet hold at FF
+   * - setup, ``shift``
+     - -4.27 ns at one endpoint: ``scan_in[6]``, timed against ``clk`` at
+       half the period, enters a ``pclk`` flip-flop under the core-period
+       bound between the clocks
+   * - slew and capacitance
+     - 193 pins over 0.32 ns at SS (worst 0.581 ns), one output at 29.5 fF
+       against 23.0 fF
+   * - static IR drop
+     - VDD 4.23%, VSS 3.26% (limit 2%), worst at the macros of column 0 and 1
+   * - LVS (traced)
+     - 489 shorts, from the router's unresolved shorts
+   * - DRC beyond a stock block
+     - eight rules on M4 to V6 (M4.AUX.3, M4.S.1, M4.S.2, M5.S.2, V3.S.2,
+       V4, V5 and V6 spacing), on 46 of 228 windows
+   * - clock tree (``scripts/clock_tree_report.sh``)
+     - insertion 373.3, 290.7, 245.3 ps and skew 101.0, 89.2, 82.1 ps at
+       SS, TT, FF: over 350 ps and 80 ps
+   * - rule report
+     - padding and reserved tracks clean; 17,182 trunk shapes on M2 to M5
+       away from pins
+   * - Vt mix, utilization
+     - SLVT 11.6% of 77,307 instances; 59.0% of the core with macros
+   * - scan shift on the routed netlist, reset simulation
+     - pass
+   * - gate-level runs, equivalence, crossings, power
+     - pass (20 of 20 runs)
+
+The routed clock is 160 ps later than the placement estimate of r08
+(213.7 ps at SS). The clock wire model of ``flow/pre_cts.tcl`` underrates the
+routed trunks, whose detours on M4 and M5 also break the trunk rule: the
+router left the M6 and M7 guides of 755 trunk nets in 17,182 places.
+
+Worst paths, from ``signoff``'s timing reports:
+
+.. code-block:: text
+
+   == func SS setup: worst slack -123.6 ps
+   Startpoint: buffer.capture_uop[1][190]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: window.entry_live[2]$_SDFF_PP0_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: max
+     ...
+                                          -1.4457   data arrival time
+   -------------------------------------------------------------------------------------
+                                          -0.1236   slack (VIOLATED)
+
+   == func SS hold: worst slack 10.3 ps
+   Startpoint: dec_uop[440] (input port clocked by clk)
+   Endpoint: buffer.input_lane[4][72]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
+
+     ...
+                                          -0.3650   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0103   slack (MET)
+
+   == func TT setup: worst slack 124.2 ps
+   Startpoint: buffer.input_base[1]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: buffer.bank_g[1].half0.macro
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: max
+     ...
+                                          -1.1249   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.1242   slack (MET)
+
+   == func TT hold: worst slack -7.4 ps
+   Startpoint: dec_uop[440] (input port clocked by clk)
+   Endpoint: buffer.input_lane[4][72]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
+
+     ...
+                                          -0.2666   data arrival time
+   -------------------------------------------------------------------------------------
+                                          -0.0074   slack (VIOLATED)
+
+   == func FF setup: worst slack 248.1 ps
+   Startpoint: buffer.input_base[1]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: buffer.bank_g[1].half0.macro
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: max
+     ...
+                                          -0.9598   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.2481   slack (MET)
+
+   == func FF hold: worst slack -18.3 ps
+   Startpoint: dec_uop[440] (input port clocked by clk)
+   Endpoint: buffer.input_lane[4][72]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
+
+     ...
+                                          -0.2122   data arrival time
+   -------------------------------------------------------------------------------------
+                                          -0.0183   slack (VIOLATED)
+
+   == shift SS setup: worst slack -4266.7 ps
+   Startpoint: scan_in[6] (input port clocked by clk)
+   Endpoint: csr.apb_prdata[15]$_SDFFE_PN0P_
+             (rising edge-triggered flip-flop clocked by pclk)
+   Path Group: path delay
+   Path Type: max
+
+     ...
+                                          -5.3513   data arrival time
+   -------------------------------------------------------------------------------------
+                                          -4.2667   slack (VIOLATED)
+
+   == shift SS hold: worst slack 10.3 ps
+   Startpoint: dec_uop[440] (input port clocked by clk)
+   Endpoint: buffer.input_lane[4][72]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
+
+     ...
+                                          -0.3650   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0103   slack (MET)
+
+   == shift TT setup: worst slack -4167.6 ps
+   Startpoint: scan_in[6] (input port clocked by clk)
+   Endpoint: csr.apb_prdata[15]$_SDFFE_PN0P_
+             (rising edge-triggered flip-flop clocked by pclk)
+   Path Group: path delay
+   Path Type: max
+
+     ...
+                                          -5.2615   data arrival time
+   -------------------------------------------------------------------------------------
+                                          -4.1676   slack (VIOLATED)
+
+   == shift TT hold: worst slack -7.4 ps
+   Startpoint: dec_uop[440] (input port clocked by clk)
+   Endpoint: buffer.input_lane[4][72]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
+
+     ...
+                                          -0.2666   data arrival time
+   -------------------------------------------------------------------------------------
+                                          -0.0074   slack (VIOLATED)
+
+   == shift FF setup: worst slack -4114.9 ps
+   Startpoint: scan_in[6] (input port clocked by clk)
+   Endpoint: csr.apb_prdata[15]$_SDFFE_PN0P_
+             (rising edge-triggered flip-flop clocked by pclk)
+   Path Group: path delay
+   Path Type: max
+
+     ...
+                                          -5.2134   data arrival time
+   -------------------------------------------------------------------------------------
+                                          -4.1149   slack (VIOLATED)
+
+   == shift FF hold: worst slack -18.3 ps
+   Startpoint: dec_uop[440] (input port clocked by clk)
+   Endpoint: buffer.input_lane[4][72]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
+
+     ...
+                                          -0.2122   data arrival time
+   -------------------------------------------------------------------------------------
+                                          -0.0183   slack (VIOLATED)
+
 What failed or went unchecked
 =============================
 
+- ``scripts/rule_report.sh`` crashed OpenROAD (heap corruption) on the
+  routed database while it made and deleted a wire iterator for each net;
+  it now makes them once, and the figures above come from that version. Its
+  bad copies (``tests/cases/rule_report_faults.sh``) were made from this
+  database, and each failed its own rule on top of the 17,182 trunk
+  shapes: the padding copy rule 1 (one cell), the trunk copy rule 2 (17,183)
+  and the track copy rule 3 (two shapes).
+- The post-route timing ECO is not part of the flow yet.
 - The lower density cost 60 ps of placed slack, which the tree's repair
   recovered. M3 is loaded more than in r08 (70.8% against 66.2%).
 - The M6 budget over the macro columns is the floorplan's limit. Global

@@ -28,11 +28,16 @@ proc physical_only {master} {
 
 # Routing shapes of a net's wire as {layer x0 y0 x1 y1 kind}, with the
 # enclosures of each via given on their own layers.
+# The iterator objects are made once: making and deleting them for each of
+# the 78,000 nets of a routed block corrupted OpenROAD's heap.
+set ::wire_paths [odb::dbWirePathItr]
+set ::wire_path [odb::dbWirePath]
+set ::wire_path_shape [odb::dbWirePathShape]
 proc wire_shapes {wire} {
   set shapes {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
+  set paths $::wire_paths
+  set path $::wire_path
+  set path_shape $::wire_path_shape
   $paths begin $wire
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
@@ -54,9 +59,6 @@ proc wire_shapes {wire} {
       }
     }
   }
-  odb::delete_dbWirePathShape $path_shape
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathItr $paths
   return $shapes
 }
 

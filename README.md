@@ -19,12 +19,15 @@ merge brown, other logic grey.
 
 The block is **not signed off**. The RTL is frozen at commit 9679dfb
 (`WINDOW_DEPTH` 16); later RTL changes need a reason from a report, a
-review or a failing test. Run r09 takes the frozen RTL with placement's
-target density at 0.65 through scan stitching, the clock tree, global
-routing without overflow and detailed routing, whose first two iterations
-left 40,448 and 9,205 violations (`runs/r09_density_and_grt.rst`). Fill,
-GDS and the whole `signoff` run of the routed block follow it and are not
-recorded yet.
+review or a failing test. Run r09 (flow of commit 7b6f250) takes the frozen
+RTL through scan stitching, the clock tree, global routing without
+overflow, three iterations of detailed routing that leave 8,441
+violations, fill and GDS, and the whole `signoff` run judges that database
+(`runs/r09_density_and_grt.rst`). The misses are in `signoff/pending`.
+
+![routed layout](runs/mof_routed.png)
+
+Routed layout of run r09, M2 to M7.
 
 The 48% starting utilization of the frozen RTL gives a die of
 117.901 um by 186.242 um (21,958.1 um2), with the core 113.832 um by
@@ -40,14 +43,19 @@ The 48% starting utilization of the frozen RTL gives a die of
 | gate-level runs, synthesized and clock-tree netlists | all pass | 20 of 20 | `signoff --only gatesim`, 8091819 |
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage`, 8091819 |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20; the four survivors proved equivalent | `signoff --only mutants` and `make mutant-proofs`, cff90d9 |
-| scan chains | 8 within 5% | 1,165 or 1,164 flip-flops each, one lockup latch | r08, 4f206b0 |
+| scan chains | 8 within 5% | 1,165 or 1,164 flip-flops each, one lockup latch; shift simulation passes on the routed netlist | r09, 7b6f250 |
 | placed instances (no fill, decap or tap) | about 50,000 | 65,593 | r07 and r08, 9679dfb |
 | setup slack at SS after placement | about -55 ps | -22.8 ps after `repair_design` | r07 and r08, 9679dfb |
-| clock insertion at SS, TT, FF | at most 350 ps | 213.7, 162.4, 133.3 ps (placement estimate) | r08, 4f206b0 |
-| clock skew at SS, TT, FF | at most 80 ps | 43.8, 33.6, 27.7 ps (placement estimate) | r08, 4f206b0 |
-| global route overflow | none | none | r08, 4f206b0 |
+| clock insertion at SS, TT, FF | at most 350 ps | 373.3, 290.7, 245.3 ps (routed) | r09, 7b6f250 |
+| clock skew at SS, TT, FF | at most 80 ps | 101.0, 89.2, 82.1 ps (routed) | r09, 7b6f250 |
+| global route overflow | none | none | r09, 7b6f250 |
+| detailed route | no violation | 8,441 after three iterations | r09, 7b6f250 |
+| setup at SS, `func` | 0 ps | -123.6 ps, 299 endpoints, -5.50 ns | `signoff` on r09, 7b6f250 |
+| hold at FF, `func` and `shift` | 0 ps | -18.3 ps, 12 endpoints (decode inputs); the chains' shift hold is met | `signoff` on r09, 7b6f250 |
+| static IR drop | at most 2% | VDD 4.23%, VSS 3.26% | `signoff` on r09, 7b6f250 |
+| rule report | clean | padding and reserved tracks clean; 17,182 clock trunk shapes below M6 | `scripts/rule_report.sh` on r09 |
 | starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r08, 9679dfb |
-| SLVT share | at most 25% | 8.3% after placement | floorplan check, r04 |
+| SLVT share | at most 25% | 11.6% of 77,307 instances, routed | `scripts/vt_mix.sh` on r09 |
 
 The run table and the records of each run are in `runs/`.
 
@@ -66,21 +74,40 @@ The run table and the records of each run are in `runs/`.
 - Eight scan chains stitched by location before the clock tree, with a
   lockup latch between the `pclk` and `clk` flip-flops; the scan shift
   simulation passes on the clock-tree netlist.
-- Clock tree on M6 and M7 with the macros on twin leaves; global routing
-  without overflow.
+- Clock tree with the macros on twin leaves; global routing without
+  overflow.
+- Routed block: padding and reserved tracks clean in the rule report, SLVT
+  11.6%, scan shift simulation and gate-level runs pass on the routed
+  netlist, equivalence, crossings and the power grid's connectivity pass.
 
 ### Open
 
 - Detailed routing does not converge. Run r08 (density 0.70) left
   41,640, 11,209 and 9,794 violations after its first three iterations,
-  r09 (0.65) 40,448 and 9,205 after two, nearly all end-of-line and
-  spacing rules on M2 to M4 around cell pins, at 35 to 50 minutes an
-  iteration on 8 threads. Lowering the density did not change the first
-  iteration, so crowded rows are not the main cause. Global routing loads M3 to
-  71% and M2 to 54% of their derated capacity: the wiring of the window and
+  r09 (0.65) 40,448, 9,205 and 8,441, nearly all end-of-line and spacing
+  rules on M2 to M4 around cell pins, at 35 to 50 minutes an iteration on 8
+  threads. Lowering the density did not change the first iteration, so
+  crowded rows are not the main cause. Global routing loads M3 to 71% and
+  M2 to 54% of their derated capacity: the wiring of the window and
   crossbar is near what the 48% floorplan carries on the lower layers.
   The flow stops the router after its third iteration
-  (`DETAILED_ROUTE_END_ITERATION` 2 is the index of the last one).
+  (`DETAILED_ROUTE_END_ITERATION` 2 is the index of the last one). The
+  router's shorts show in `signoff`'s LVS (489 shorts), and eight DRC rules
+  beyond a stock block's fail.
+- Timing of the routed block: setup at SS -123.6 ps (299 endpoints) on the
+  selection walk; hold at FF -18.3 ps on 12 decode inputs; 193 pins over
+  the slew limit. No post-route ECO stage is in the flow yet.
+- Routed clock tree: insertion 373.3 ps and skew 101.0 ps at SS (82.1 ps
+  at FF), over 350 ps and 80 ps. The placement estimate had 213.7 ps; the
+  tree's wire model underrates the routed trunks.
+- Clock trunks: the router left the M6 and M7 guides of the trunk nets in
+  17,182 places (rule report, rule 2).
+- Static IR drop 4.23% on VDD and 3.26% on VSS against 2%, worst at the
+  macros.
+- In `shift` mode, `scan_in[6]` is timed against `clk` at half the period
+  but enters a `pclk` flip-flop, where the core-period bound between the
+  clocks applies: -4.27 ns. The shift constraints need that chain's input
+  on `pclk`.
 - Global routing converges only with the platform's derating of M2 to M5,
   after about 30 rip-up iterations: the gcells over the macro pins, where
   only M6 crosses the columns, stay at capacity. Four heavier deratings of
