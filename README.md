@@ -44,7 +44,7 @@ The 48% starting utilization of the frozen RTL gives a die of
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage`, 8091819 |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20; the four survivors proved equivalent | `signoff --only mutants` and `make mutant-proofs`, cff90d9 |
 | scan chains | 8 within 5% | 1,165 or 1,164 flip-flops each, one lockup latch; shift simulation passes on the routed netlist | r09, 7b6f250 |
-| placed instances (no fill, decap or tap) | about 50,000 | 65,593 | r07 and r08, 9679dfb |
+| placed instances (no fill, decap or tap) | about 50,000 | 65,833 after placement, 77,307 cells routed | r09, 7b6f250 |
 | setup slack at SS after placement | about -55 ps | -22.8 ps after `repair_design` | r07 and r08, 9679dfb |
 | clock insertion at SS, TT, FF | at most 350 ps | 373.3, 290.7, 245.3 ps (routed) | r09, 7b6f250 |
 | clock skew at SS, TT, FF | at most 80 ps | 101.0, 89.2, 82.1 ps (routed) | r09, 7b6f250 |
@@ -112,7 +112,7 @@ The run table and the records of each run are in `runs/`.
   after about 30 rip-up iterations: the gcells over the macro pins, where
   only M6 crosses the columns, stay at capacity. Four heavier deratings of
   M2 and M3 left 77 to 200 overflowing gcells there.
-- 65,593 placed instances against about 50,000. Depth 16 is the smallest
+- 65,833 placed instances against about 50,000 (77,307 cells once routed). Depth 16 is the smallest
   of the three depths synthesized (`runs/r01_window_depth.rst`).
 - At `WINDOW_DEPTH` 12 a fusing stream holds 7,903 micro-ops per kcycle,
   not 8,000: the window refill takes at most eight a cycle (design review
