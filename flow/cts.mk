@@ -21,10 +21,10 @@ export HOLD_SLACK_MARGIN = 10
 
 export PRE_GLOBAL_ROUTE_TCL = $(MOF_ROOT)/flow/pre_grt.tcl
 
-# The router stops after two iterations and leaves what is left for the
-# sign-off report. At 65,000 to 72,000 instances each iteration takes 40 to
-# 50 minutes on 8 threads, and in r08 the third took the violations only
-# from 11,209 to 9,794.
+# The router stops after three iterations (the setting is the index of the
+# last one) and leaves what is left for the sign-off report. At 65,000 to
+# 77,000 instances each iteration takes 35 to 50 minutes on 8 threads, and
+# in r09 the third took the violations only from 9,205 to 8,441.
 export DETAILED_ROUTE_END_ITERATION = 2
 
 # The platform gives M8 and M9 no resistance, which stops the final drop
