@@ -111,12 +111,12 @@ included). Records with the details are beside this file.
      - 10,388
      - r08_first_full_pass.rst
    * - r09 placement density 0.65
-     - 9679dfb RTL, 8eb00ac flow
-     - detailed route, two iterations recorded
-     - -39.1 at global route
-     - 
-     - +10.0 at global route
+     - 9679dfb RTL, 8eb00ac to 7b6f250 flow
+     - GDS and the whole signoff run
+     - -123.6 (signoff, SS); -39.1 at global route
+     - -5.50 (signoff, SS)
+     - -18.3 (signoff, FF); +10.0 at global route
      - 0 (r08's derating; four other deratings overflowed)
-     - 9,205 after the second iteration
-     - 
+     - 8,441 router violations after three iterations
+     - 10,497
      - r09_density_and_grt.rst
