@@ -23,7 +23,10 @@ review or a failing test. Run r09 (flow of commit 7b6f250) takes the frozen
 RTL through scan stitching, the clock tree, global routing without
 overflow, three iterations of detailed routing that leave 8,441
 violations, fill and GDS, and the whole `signoff` run judges that database
-(`runs/r09_density_and_grt.rst`). The misses are in `signoff/pending`.
+(`runs/r09_density_and_grt.rst`). That run gave SIGNOFF FAIL: 20 checks
+passed, and routing, IR drop, DRC, LVS, slack, clocks, electrical and sdc
+failed. Each failing item is a row of `signoff/pending` with its figure and
+cause, and the run's figures are in `runs/signoff.csv`.
 
 ![routed layout](runs/mof_routed.png)
 
