@@ -1,0 +1,19 @@
+name,figure,value
+mof,bench_fusing_end_ns,5032.7
+mof,bench_fusing_start_ns,584.7
+mof,bench_latency_cycles,7
+mof,bench_slots_out_per_kcycle,8000
+mof,bench_uops_in_per_kcycle,8000
+mof,cell_area_um2,10496.9
+mof,core_area_um2,20715.1
+mof,die_area_um2,21958.1
+mof,excepted_endpoints,1392
+mof,exceptions,16
+mof,hold_slack_ns,-0.018325
+mof,max_delays_ns,1.111
+mof,period_ns,1.111
+mof,power_mw,147.062
+mof,setup_slack_ns,-4.26669
+mof,synth_cells,62960
+mof,timed_endpoints,42620
+mof,wire_length_um,851058
