@@ -43,12 +43,12 @@ The 48% starting utilization of the frozen RTL gives a die of
 | latency, buffer empty | at most 10 cycles | 7 | bench `workload`, 8091819 |
 | throughput at depth 12 and 20 | 8,000 | 12: 7,903 in, 8,000 out; 20: 8,000 in, 8,000 out | `make throughput`, 9679dfb |
 | bench runs, RTL | all pass | 10 of 10 | `make bench`, 8091819 |
-| gate-level runs, synthesized and clock-tree netlists | all pass | 20 of 20 | `signoff --only gatesim`, 8091819 |
+| gate-level runs, routed netlist | all pass | 20 of 20 | `signoff` on r09, 7b6f250 |
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage`, 8091819 |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20; the four survivors proved equivalent | `signoff --only mutants` and `make mutant-proofs`, cff90d9 |
 | scan chains | 8 within 5% | 1,165 or 1,164 flip-flops each, one lockup latch; shift simulation passes on the routed netlist | r09, 7b6f250 |
 | placed instances (no fill, decap or tap) | about 50,000 | 65,833 after placement, 77,307 cells routed | r09, 7b6f250 |
-| setup slack at SS after placement | about -55 ps | -22.8 ps after `repair_design` | r07 and r08, 9679dfb |
+| setup slack at SS after placement | about -55 ps | -22.8 ps at density 0.70 (r08), -82.9 ps at 0.65 (r09), after `repair_design` | r08 and r09, 9679dfb |
 | clock insertion at SS, TT, FF | at most 350 ps | 373.3, 290.7, 245.3 ps (routed) | r09, 7b6f250 |
 | clock skew at SS, TT, FF | at most 80 ps | 101.0, 89.2, 82.1 ps (routed) | r09, 7b6f250 |
 | global route overflow | none | none | r09, 7b6f250 |
@@ -56,9 +56,9 @@ The 48% starting utilization of the frozen RTL gives a die of
 | setup at SS, `func` | 0 ps | -123.6 ps, 299 endpoints, -5.50 ns | `signoff` on r09, 7b6f250 |
 | hold at FF, `func` and `shift` | 0 ps | -18.3 ps, 12 endpoints (decode inputs); the chains' shift hold is met | `signoff` on r09, 7b6f250 |
 | static IR drop | at most 2% | VDD 4.23%, VSS 3.26% | `signoff` on r09, 7b6f250 |
-| rule report | clean | padding and reserved tracks clean; 17,182 clock trunk shapes below M6 | `scripts/rule_report.sh` on r09 |
+| rule report | clean | padding and reserved tracks clean; 17,182 clock trunk shapes below M6 | `scripts/rule_report.sh` (41adce5) on r09 |
 | starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r08, 9679dfb |
-| SLVT share | at most 25% | 11.6% of 77,307 instances, routed | `scripts/vt_mix.sh` on r09 |
+| SLVT share | at most 25% | 11.6% of 77,307 instances, routed | `scripts/vt_mix.sh` on r09, 7b6f250 |
 
 The run table and the records of each run are in `runs/`.
 
