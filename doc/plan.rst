@@ -176,14 +176,18 @@ write rotation, the read address registers and the capture register. The
 pair check sits just east of half 1, the queue and window in the middle,
 and the slot and output registers near the east edge.
 
-The macros block M1 to M4, and M5 and M7 run vertically, so M6 is the only
-layer that crosses a column from west to east. Over the 134 um of a column
-there are 2,100 M6 tracks (0.064 um pitch). One in four is reserved,
-leaving 1,575, and the power grid's M6 landings take roughly a tenth of
-those, leaving about 1,400. Half 0 is crossed by the 745 decode wires and
-half 1 by the 736 capture-register outputs on their way east, about half
-of the free tracks each. Global routing records the M6 use over each
-column.
+Within a column the macros stand 2 um apart. The macros block M1 to M4,
+and M5 and M7 run vertically, so over a macro M6 is the only layer that
+crosses a column from west to east, while the seven channels between the
+macros of a column carry M2 and M4 across as well. Over the 134 um of
+macros in a column there are 2,100 M6 tracks (0.064 um pitch). One in four
+is reserved, leaving 1,575, and the power grid's M6 landings take roughly
+a tenth of those, leaving about 1,400. Half 0 is crossed by the 745 decode
+wires and half 1 by the 736 capture-register outputs on their way east,
+about half of the free tracks each. The landings are not spread evenly,
+though. They sit where the M5 straps cross the column, and in r09 global
+routing overflowed only in those gcells (x 7.4 um and 39.9 um). Each 2 um
+channel adds about 55 M2 and 41 M4 tracks, about 670 for a column.
 
 Each macro input needs about 50 ps of hold at every corner, so we leave
 room beside the pins for a few delay cells per input.
@@ -236,6 +240,18 @@ slow corner each LVT level took about 38 ps, and the gated branches (clock
 gate plus five levels under it) reached 362 ps, so the SLVT buffer is used
 to stay under 350 ps. The tree's few hundred buffers hardly move the SLVT
 share.
+
+The tree is built without dummy loads, so a leaf net drives flip-flops or
+macro clock pins and nothing else. Only the nets above the leaves are
+trunks, and the leaves may use M2 to M5 like any signal, which saves a via
+stack from M6 down to every flip-flop. The global router's clock layer
+range is only advice to the detailed router, which left the trunks on the
+lower layers in thousands of places in r09. The trunks are therefore routed
+first, alone: every other net is set aside, the trunks get global routes
+on M6 and M7 and are routed in detail along them, with via stacks down to
+their pins. They are then held as fixed special wiring while the other
+nets are routed around them, and get their own wires back at the end
+(``flow/trunks.tcl``). The post-route ECO holds them the same way.
 
 The macros' clock pins are taken off the tree while it is built, because
 the tree builder would give them a separate, early branch. Afterwards each

@@ -27,3 +27,4 @@ include $(MOF_ROOT)/flow/synth.mk
 include $(MOF_ROOT)/flow/floorplan.mk
 include $(MOF_ROOT)/flow/place.mk
 include $(MOF_ROOT)/flow/cts.mk
+include $(MOF_ROOT)/flow/route.mk

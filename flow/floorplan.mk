@@ -18,7 +18,8 @@ export POST_PDN_TCL = $(MOF_ROOT)/flow/pdn_post.tcl
 # The flow's own report gives the figures, so the stock metrics are skipped.
 export SKIP_REPORT_METRICS = 1
 
-# Every clock net, leaves included, is kept to M6 and M7, which covers the
-# trunk rule at the cost of vias down to each clock pin. The layers are set
-# with the floorplan.
+# The global router keeps the clock nets above the leaves on M6 and M7. The
+# detailed router takes its guides as advice only, so the trunks are routed
+# ahead of the other nets (flow/trunks.tcl). The layers are set with the
+# floorplan.
 export MIN_CLK_ROUTING_LAYER = M6

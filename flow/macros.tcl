@@ -37,8 +37,15 @@ set column_x [dict create \
   1 [expr {[$core xMin] + $channel_sites * $site_width}]]
 set column_orientation [dict create 0 MY 1 R0]
 
-# Banks 0 to 7 abut from south to north, centred on the core height.
-set column_height [expr {8 * $macro_height}]
+# Banks 0 to 7 stand from south to north, centred on the core height, with
+# a channel of 2 um between neighbours. Over a macro only M6 crosses a column,
+# and the power stacks from M5 to M8 take M6 tracks where the straps cross
+# it: in r09 global routing overflowed only there. The channels carry M2 and
+# M4 across the columns. The 1 um row halo above and below each macro leaves
+# no row in a channel, so no cell or follow-pin rail is placed there.
+set gap [expr {2 * $dbu}]
+set pitch [expr {$macro_height + $gap}]
+set column_height [expr {8 * $macro_height + 7 * $gap}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set rows_below [expr {(([$core yMax] - [$core yMin]) - $column_height) / 2 / $row_height}]
 set column_y [expr {[$core yMin] + $rows_below * $row_height}]
@@ -47,7 +54,7 @@ foreach half {0 1} {
   foreach entry [lsort -integer -index 0 [dict get $columns $half]] {
     lassign $entry bank inst
     set x [expr {[dict get $column_x $half] / double($dbu)}]
-    set y [expr {($column_y + $bank * $macro_height) / double($dbu)}]
+    set y [expr {($column_y + $bank * $pitch) / double($dbu)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] \
       -orientation [dict get $column_orientation $half]
     $inst setPlacementStatus FIRM

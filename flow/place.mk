@@ -7,12 +7,11 @@ export SKIP_REPORT_METRICS = 1
 # The legalizer pads only the cells with six or more signal pins.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 
-# With that padding the movable cells fill 62% of the free core area. At a
-# target of 0.70, which timing-driven placement raised to 0.76, run r08 packed
-# the middle of the core and left its edges half empty, and its detailed
-# routing stalled on end-of-line and spacing violations around the cell pins.
-# A target just above the mean spreads the rows evenly.
-export PLACE_DENSITY = 0.65
+# With that padding the movable cells fill 62% of the free core area. Run
+# r09 lowered the target from 0.70 to 0.65: the first detailed-routing
+# iteration kept the same violations, and placed setup went from -22.8 ps to
+# -82.9 ps, so the target stays where timing wants it.
+export PLACE_DENSITY = 0.70
 
 # The routability mode never reached its target on this block, and left
 # more global-route overflow and less slack than timing alone.

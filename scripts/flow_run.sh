@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 # targets of one step depend on each other in order.
 unset MAKEFLAGS MFLAGS MAKELEVEL
 root=$(pwd)
-target=${1:?usage: flow_run.sh synth|floorplan|place|place-timing|cts|grt|route|final}
+target=${1:?usage: flow_run.sh synth|floorplan|place|place-timing|cts|grt|route|eco|final}
 
 work=$root/build/flow
 results=$work/results/asap7/mof/base
@@ -32,10 +32,12 @@ digest() {
 
 # step NAME DONT_USE "ORFS TARGETS" "RESULT FILES" "INPUT FILES"
 previous=$tools
+variant=base
+before_step=
 step() {
   local name=$1 dont_use=$2 targets=$3 outputs=$4 inputs=$5
   local key out
-  key=$( (echo "$name $dont_use $targets $previous"; for file in $inputs; do echo "$file"; cat "$file"; done) | sha256sum | cut -c1-64)
+  key=$( (echo "$name $dont_use $targets $tools $previous"; for file in $inputs; do echo "$file"; cat "$file"; done) | sha256sum | cut -c1-64)
   local missing=0
   for file in $outputs; do
     [ -s "$results/$file" ] || missing=1
@@ -46,20 +48,26 @@ step() {
     echo "flow: running $name"
     rm -f "$keys/$name.key"
     local start=$SECONDS
+    if [ -n "$before_step" ]; then
+      $before_step
+    fi
     make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/config.mk" \
-      DONT_USE_CELLS="$dont_use" $targets
+      FLOW_VARIANT=$variant DONT_USE_CELLS="$dont_use" $targets
     echo "flow: $name took $((SECONDS - start)) s"
     echo "$key" > "$keys/$name.key"
   fi
+  # The next step depends on what this one wrote, not on how: a change
+  # upstream that leaves the results the same reruns nothing after it.
   out=$(cd "$results" && digest $outputs)
-  previous="$key $out"
+  previous="$name $out"
 }
 
 synth_inputs="$common flow/synth.mk $rtl"
 floorplan_inputs="$common $constraints flow/floorplan.mk flow/tracks.tcl"
 place_inputs="$common $constraints flow/place.mk flow/padding.tcl flow/supplies.tcl"
 cts_inputs="$place_inputs flow/cts.mk flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl"
-route_inputs="$cts_inputs flow/pre_grt.tcl"
+route_inputs="$cts_inputs flow/route.mk flow/pre_grt.tcl"
+detail_inputs="$route_inputs flow/trunks.tcl flow/route_trunks.tcl flow/release_trunks.tcl"
 
 step canonicalize "$dont_use_synth" do-yosys-canonicalize 1_1_yosys_canonicalize.rtlil "$synth_inputs"
 step yosys "$dont_use_synth" do-yosys 1_2_yosys.v "$synth_inputs"
@@ -94,12 +102,28 @@ step cts "$dont_use_common" "do-4_1_cts do-4_cts" "4_cts.odb 4_cts.sdc" "$cts_in
 step global_route "$dont_use_common" do-5_1_grt "5_1_grt.odb 5_1_grt.sdc" "$route_inputs"
 [ "$target" = grt ] && exit 0
 
-step detail_route "$dont_use_common" "do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
-  "5_2_route.odb 5_route.odb 5_route.sdc" "$route_inputs"
+step detail_route "$dont_use_common" do-5_2_route 5_2_route.odb "$detail_inputs"
 [ "$target" = route ] && exit 0
 
-step final "$dont_use_common" "do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
-  "6_final.odb 6_final.def 6_final.v 6_final.gds" "$route_inputs flow/final.tcl"
+# The ECO on the routed database and every step after it run in the variant
+# eco, so that the router's own database stays as it was written and the
+# ECO can be run again from it.
+routed=$results
+variant=eco
+results=$work/results/asap7/mof/eco
+start_eco() {
+  mkdir -p "$results"
+  cp "$routed/5_2_route.odb" "$routed/5_1_grt.sdc" "$results/"
+}
+before_step=start_eco
+step eco "$dont_use_common" "RUN_SCRIPT=$root/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run" \
+  "5_2_route.odb" "$detail_inputs flow/eco.tcl"
+before_step=
+[ "$target" = eco ] && exit 0
+
+step final "$dont_use_common" \
+  "do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
+  "6_final.odb 6_final.def 6_final.v 6_final.gds" "$detail_inputs flow/eco.tcl flow/final.tcl"
 [ "$target" = final ] && exit 0
 
 echo "flow: unknown stage $target" >&2

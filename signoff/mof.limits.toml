@@ -82,3 +82,8 @@ min = 8000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# die outline at RTL freeze: 48% starting utilization, 1.6 times as tall as wide
+[[goal]]
+figure = "die_area_um2"
+max = 21958.2

@@ -1,0 +1,127 @@
+# Timing and electrical ECO on the routed block
+
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design 5_2_route.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] trunks.tcl]
+
+set block [ord::get_db_block]
+
+# Each corner reads the extracted parasitics on its own. Read once, the fast
+# corner's hold came out 6 ps off the sign-off figure.
+proc read_routed_parasitics {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc report_eco_timing {label} {
+  puts "eco timing $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# routed parasitics
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+read_routed_parasitics 5_2_eco_before
+
+# The port delays count again from the mean clock arrival of the routed tree.
+set ::clock_tree_built 1
+read_sdc $::env(MOF_FLOW_SDC)
+report_eco_timing before
+
+# cells and connections before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict set connections [$net getName] [lsort $pins]
+}
+
+# repair
+global_route -start_incremental
+repair_design_helper
+set ::env(TNS_END_PERCENT) 100
+repair_timing_helper
+
+# Only new and resized cells may move while they are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# A net whose pins changed, moved or sit on a resized cell is routed again.
+set trunks [trunk_nets]
+set trunk_names [dict create]
+foreach net $trunks {
+  dict set trunk_names [$net getName] 1
+}
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set pins {}
+  set changed 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    set old {}
+    if {[dict exists $before [$inst getName]]} {
+      set old [dict get $before [$inst getName]]
+    }
+    if {$old ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      set changed 1
+    }
+  }
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins]} {
+    set changed 1
+  }
+  if {!$changed} continue
+  if {[dict exists $trunk_names $name]} {
+    error "eco: the repair changed clock trunk $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets to route again"
+global_route -end_incremental
+
+# The trunks stay where they were routed, as in the routing step.
+hold_trunks $trunks
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+release_trunks
+if {![design_is_routed]} {
+  error "eco: nets left unrouted"
+}
+
+read_routed_parasitics 5_2_eco_after
+report_eco_timing after
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
