@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 results=build/flow/results/asap7/mof/base
 reports=build/flow/reports/asap7/mof/base
+final=build/flow/results/asap7/mof/eco
 mkdir -p build/make-signoff
 failed=()
 
@@ -28,11 +29,11 @@ if ! scripts/flow_run.sh final 2>&1 | tee build/make-signoff/flow.log; then
 fi
 
 run signoff signoff run signoff/mof.toml --out build/signoff
-run scan_shift scripts/scan_shift.sh $results/6_final.v $reports/scan_chains.tsv
+run scan_shift scripts/scan_shift.sh $final/6_final.v $reports/scan_chains.tsv
 run reset_xcheck scripts/reset_xcheck.sh
-run clock_tree scripts/clock_tree_report.sh $results/6_final.odb
-run rule_report scripts/rule_report.sh $results/6_final.odb
-run vt_mix scripts/vt_mix.sh $results/6_final.odb
+run clock_tree scripts/clock_tree_report.sh $final/6_final.odb
+run rule_report scripts/rule_report.sh $final/6_final.odb
+run vt_mix scripts/vt_mix.sh $final/6_final.odb
 run column_m6 scripts/column_m6.sh $results/5_1_grt.odb
 run throughput scripts/throughput_depths.sh 12 20
 
