@@ -47,12 +47,6 @@ set_input_delay {*}$core_clock -min 0 [get_ports {ren_credit[*]}]
 set_input_delay {*}$core_clock -max 610 [get_ports flush_valid]
 set_input_delay {*}$core_clock -min 0 [get_ports flush_valid]
 
-# scan chains, half a core cycle each way
-set_input_delay {*}$core_clock -max [expr {0.5 * $core_period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max [expr {0.5 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
-
 # APB, half the pclk period each way
 set apb_clock [at_mean_arrival pclk]
 set apb_half [expr {0.5 * [get_property [get_clocks pclk] period]}]
@@ -62,6 +56,35 @@ set_input_delay {*}$apb_clock -max $apb_half $apb_in
 set_input_delay {*}$apb_clock -min 0 $apb_in
 set_output_delay {*}$apb_clock -max $apb_half $apb_out
 set_output_delay {*}$apb_clock -min 0 $apb_out
+
+# scan chains
+# Each scan port is timed on the clock of the flip-flop at its end of the chain, found from the stitched netlist, because
+# the stitching puts the pclk flip-flops at the head of whichever chain holds them. Before stitching a port reaches no
+# flip-flop and stays on clk. The ports hold still in mission mode and capture, so half that clock's period each way is ample.
+proc scan_clock {pins} {
+    set names {}
+    foreach pin $pins {
+        set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+        if {$clock_pin eq ""} continue
+        foreach clock [get_property $clock_pin clocks] { lappend names [get_name $clock] }
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] > 1} { error "a scan chain ends on flip-flops of [join $names { and }]" }
+    expr {[llength $names] ? $names : "clk"}
+}
+set chain_clock [dict create clk $core_clock pclk $apb_clock]
+foreach port [get_ports {scan_in[*]}] {
+    set name [scan_clock [get_fanout -from $port -endpoints_only -flat]]
+    set half [expr {0.5 * [get_property [get_clocks $name] period]}]
+    set_input_delay {*}[dict get $chain_clock $name] -max $half $port
+    set_input_delay {*}[dict get $chain_clock $name] -min 0 $port
+}
+foreach port [get_ports {scan_out[*]}] {
+    set name [scan_clock [get_fanin -to $port -startpoints_only -flat]]
+    set half [expr {0.5 * [get_property [get_clocks $name] period]}]
+    set_output_delay {*}[dict get $chain_clock $name] -max $half $port
+    set_output_delay {*}[dict get $chain_clock $name] -min 0 $port
+}
 
 # resets
 set_input_delay 0 -clock clk [get_ports {rst_n presetn}]

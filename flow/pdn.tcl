@@ -37,7 +37,17 @@ add_pdn_connect -grid core -layers {M2 M5}
 # The kit's V8 arrays break its own spacing at the default pitch.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# The core's M5 straps cross the macros' M4 supply pins.
+# Macro straps
+# Each macro draws about 6 mW. It gets its own VDD and VSS strap of the
+# widest M5 the kit allows, one either side of its middle, in place of the
+# core straps. The drop analysis feeds a macro at the middle of each M4
+# supply pin, where a strap at the macro's edge left up to 10 mV on the pins.
+set macro_width [expr {[[[ord::get_db] findMaster fakeregfile_32x46] getWidth] / double($dbu)}]
+set macro_strap_width 0.408
+set macro_strap_spacing 0.1
+set macro_strap_offset [expr {($macro_width - $macro_strap_width - $macro_strap_spacing) / 2}]
 define_pdn_grid -name macros -macro -cells fakeregfile_32x46 -voltage_domains CORE \
   -halo {1 1 1 1} -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -spacing $macro_strap_spacing \
+  -pitch $macro_width -offset $macro_strap_offset -starts_with POWER
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -1,9 +1,10 @@
-# Stacks from M5 to M8 and the reserved tracks
+# Macro columns, stacks from M5 to M8 and the reserved tracks
 
 source [file join [file dirname [info script]] tracks.tcl]
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
 
 proc supply_shapes {net layer_name} {
   set shapes {}
@@ -17,11 +18,83 @@ proc supply_shapes {net layer_name} {
   return $shapes
 }
 
-# Single-cut stacks sit on free M7 tracks (x) and on every second free M6
-# track (y), so every pad stays on its own track and the V6 cuts stand
-# 128 nm apart.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} continue
+  set box [$inst getBBox]
+  lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# M8 over the macros
+# pdngen ends each M8 strap at the outermost M9 strap of its net, which
+# leaves the west part of the half 0 column without VDD on M8. Every M8
+# strap that crosses a macro is carried over the macro's full width.
+set m8 [$tech findLayer M8]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach rail [supply_shapes $net M8] {
+    lassign $rail x0 y0 x1 y1
+    set west $x0
+    set east $x1
+    foreach macro $macros {
+      lassign $macro u0 v0 u1 v1
+      if {$y1 <= $v0 || $y0 >= $v1} continue
+      set west [expr {min($west, $u0)}]
+      set east [expr {max($east, $u1)}]
+    }
+    if {$west < $x0} {
+      odb::dbSBox_create $swire $m8 $west $y0 $x0 $y1 STRIPE
+    }
+    if {$east > $x1} {
+      odb::dbSBox_create $swire $m8 $x1 $y0 $east $y1 STRIPE
+    }
+  }
+}
+
+# Macro straps along each column
+# pdngen ends a macro strap at the macro's outer supply pins. One strap runs
+# the whole column instead, into the 1 um halo at both ends, so that every
+# M8 strap across the column lands on it.
+set m5 [$tech findLayer M5]
+set halo $dbu
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set columns [dict create]
+  foreach strap [supply_shapes $net M5] {
+    lassign $strap x0 y0 x1 y1
+    foreach macro $macros {
+      lassign $macro u0 v0 u1 v1
+      if {$x0 < $u0 || $x1 > $u1 || $y1 <= $v0 || $y0 >= $v1} continue
+      set span [list $x0 $x1]
+      if {[dict exists $columns $span]} {
+        lassign [dict get $columns $span] bottom top
+        dict set columns $span [list [expr {min($bottom, $v0)}] [expr {max($top, $v1)}]]
+      } else {
+        dict set columns $span [list $v0 $v1]
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  dict for {span extent} $columns {
+    lassign $span x0 x1
+    lassign $extent bottom top
+    odb::dbSBox_create $swire $m5 $x0 [expr {$bottom - $halo}] $x1 [expr {$top + $halo}] STRIPE
+  }
+}
+
+# Single-cut stacks sit on every second free M7 track (x) and every second
+# free M6 track (y), so every pad stays on its own track and the V6 cuts
+# stand 96 nm apart, also side by side on a wide strap.
 set stack_vias [list [$tech findVia VIA56] [$tech findVia VIA67] [$tech findVia VIA78]]
-set column_tracks [free_tracks M7]
+set column_tracks {}
+set index 0
+foreach x [track_coordinates M7] {
+  if {$index % 2 == 0 && $index % 4 != $::reserved_track_phase} {
+    lappend column_tracks $x
+  }
+  incr index
+}
 set row_tracks {}
 set index 0
 foreach y [track_coordinates M6] {
@@ -34,7 +107,7 @@ foreach y [track_coordinates M6] {
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set swire [odb::dbSWire_create $net ROUTED]
-  set stacks 0
+  set stacks [dict create]
   foreach strap [supply_shapes $net M5] {
     lassign $strap x0 y0 x1 y1
     set columns {}
@@ -49,15 +122,18 @@ foreach net_name {VDD VSS} {
       foreach y $row_tracks {
         if {$y - 27 < $v0 || $y + 27 > $v1 || $y - 27 < $y0 || $y + 27 > $y1} continue
         foreach x $columns {
+          if {$x - 27 < $u0 || $x + 27 > $u1} continue
+          # A column strap lies over its macro straps, so a stack can come up twice.
+          if {[dict exists $stacks "$x $y"]} continue
+          dict set stacks "$x $y" 1
           foreach via $stack_vias {
             odb::dbSBox_create $swire $via $x $y STRIPE
           }
-          incr stacks
         }
       }
     }
   }
-  puts "power stacks M5 to M8: $stacks on $net_name"
+  puts "power stacks M5 to M8: [dict size $stacks] on $net_name"
 }
 
 # One track in four on M6 and M7 is kept free of block metal.

@@ -29,6 +29,15 @@ modes = ["shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# scan ports in mission mode, where the tester holds scan_in still and strobes scan_out only
+# in shift, so they take half the period of the clock at their end of the chain, as in shift
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 # clock-domain crossings
 
 [[crossing]]
