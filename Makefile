@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/mof.toml
+SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 
 .PHONY: all test ci picture function-checks bench mutants mutant-proofs coverage throughput reset-xcheck signoff
 
@@ -9,17 +10,17 @@ all: test
 
 # function: lock, design and bench on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff-mutants
+	$(SIGNOFF) --only mutants --out build/signoff-mutants
 
 # equivalence proofs of the surviving mutants, about an hour, outside CI
 mutant-proofs:
 	tests/mutants/run.sh
 
 coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff-coverage
+	$(SIGNOFF) --only coverage --out build/signoff-coverage
 
 throughput:
 	scripts/throughput_depths.sh
@@ -27,15 +28,16 @@ throughput:
 reset-xcheck:
 	scripts/reset_xcheck.sh
 
-# function checks in order, beside the flow; coverage since RTL freeze
-function-checks:
-	$(MAKE) bench
-	$(MAKE) coverage
-	$(MAKE) mutants
-	$(MAKE) reset-xcheck
+# function checks, side by side under make -j; coverage since RTL freeze
+function-checks: bench coverage mutants reset-xcheck
 
-# the test command of every landing (make -j2 test runs both halves side by side)
+# the test command of every landing (make -j8 test runs the function checks
+# beside synthesis, and the three checks of the placed database together)
 test ci: function-checks flow-ci
+
+# Each signoff run of the test command is held to four cores. By default a
+# run takes every core, and three of them at once starve synthesis.
+test ci: SIGNOFF += -j 4
 
 include flow/flow.mk
 

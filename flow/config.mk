@@ -8,7 +8,9 @@ export PLATFORM = asap7
 export WORK_HOME = $(MOF_ROOT)/build/flow
 export NUM_CORES = 8
 
-export VERILOG_FILES = $(addprefix $(MOF_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MOF_ROOT)/design.json))
+# Expanded once: the flow's makefile exports it to every shell that it
+# starts, and a recursive value would start Python for each of them.
+export VERILOG_FILES := $(addprefix $(MOF_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MOF_ROOT)/design.json))
 export SDC_FILE = $(MOF_ROOT)/constraints/mof_flow.sdc
 
 # macro views; the kit has a typical view only, so both corners read it

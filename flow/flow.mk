@@ -4,7 +4,7 @@ FLOW_RESULTS = build/flow/results/asap7/mof/base
 FLOW_PLACED = $(FLOW_RESULTS)/3_place.odb
 FLOW_LOG = bash -o pipefail -c
 
-.PHONY: flow-synth flow-floorplan flow-place flow-place-timing flow-cts flow-grt flow-route flow-final flow-report flow-check flow-ci
+.PHONY: flow-synth flow-floorplan flow-place flow-place-timing flow-cts flow-grt flow-route flow-final flow-report flow-check flow-early flow-check-floorplan flow-ci
 
 flow-synth:
 	$(FLOW_LOG) 'scripts/flow_run.sh synth 2>&1 | tee build/flow-synth.log'
@@ -39,6 +39,13 @@ flow-report: flow-place
 flow-check: flow-place
 	$(FLOW_LOG) 'scripts/flow_check.sh $(FLOW_PLACED) 2>&1 | tee build/flow-check.log'
 
-flow-ci: flow-check
+# constraints and taps
+flow-early: flow-place
 	$(FLOW_LOG) 'signoff run signoff/mof.toml --early $(FLOW_PLACED) 2>&1 | tee build/flow-early.log'
+
+# floorplan and scan targets
+flow-check-floorplan: flow-place
 	$(FLOW_LOG) 'scripts/check_floorplan.sh $(FLOW_PLACED) 2>&1 | tee build/check-floorplan.log'
+
+# the three read the placed database only, so make -j runs them together
+flow-ci: flow-check flow-early flow-check-floorplan

@@ -124,9 +124,10 @@ The run table and the records of each run are in `runs/`.
   producer's destination, because a branch writes no register. This
   reading of the first fusion condition is an open question for the
   customer; the class is off after reset.
-- The test command took 34 minutes on a clean checkout on 15 cores before
-  coverage joined it, and 42 minutes with coverage on four cores beside a
-  routing run, over the 20 minutes aimed at.
+- The test command takes longer than the 20 minutes aimed at. With the
+  checks side by side, a clean checkout took 37 minutes on four cores
+  beside other jobs, and synthesis, floorplan and placement took 33 of
+  them.
 
 `signoff/pending` lists the open items that the project's own scripts
 measure. The SDC sets no limit on clock-path slew, so the project has no
@@ -143,14 +144,17 @@ if a tool without a package is missing.
 
 ## Building and testing
 
-The test command is `make -j2 test`; `.ci/run` calls it on every landing.
-One half runs the `signoff` lock, design, bench, coverage and mutants
-checks and the four-state reset simulation; the other runs the flow
-through placement, its gates (unconstrained endpoints, unmatched
-constraints, macro legality, unconnected supplies), `signoff --early` on
-the placed database and the floorplan check. A clean run took 34 minutes
-on 15 cores before coverage joined it, most of it timing-driven global
-placement, over the 20 minutes aimed at.
+The test command is `make -j8 test`; `.ci/run` calls it on every landing.
+The `signoff` lock, design, bench, coverage and mutants checks and the
+four-state reset simulation run side by side while the block is
+synthesized, each `signoff` run in its own output folder and on four
+cores. The flow runs through placement, and then its gates (unconstrained
+endpoints, unmatched constraints, macro legality, unconnected supplies),
+`signoff --early` and the floorplan check read the placed database
+together. Synthesis and placement set the length of the run. ABC's
+mapping runs on one core and timing-driven global placement keeps under two
+of its 8 threads busy. Their scripts and thread count stay as they are,
+because the netlist and the placement repeat exactly only with them.
 
 `make signoff` rebuilds the block to GDS (every step whose inputs changed),
 runs the whole `signoff` and then the project's own checks: the scan shift
