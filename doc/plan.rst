@@ -142,13 +142,147 @@ The estimate below is for the planned depth of 16 (P = 32).
    * - total
      - about 9,100
 
+Cell count
+----------
+
 The depth is chosen within 12 to 20 to come nearest 50,000 placed
 instances, fill, decap and tap cells not counted. Depth 16 gave the fewest
 cells of the three synthesized (12, 16 and 20), because a depth of 12 needs
-a larger prefetch queue and a bank multiplexer on every window entry. The
-frozen RTL at depth 16 synthesizes to 62,976 cells with 9,314
-flip-flops and seven clock gates, and places as 65,593 instances, which
-is above the plan's 50,000 (run records r01 and r07).
+a larger prefetch queue and a bank multiplexer on every window entry (run
+record r01).
+
+The first estimate of about 43,000 cells before repair and 50,000 placed
+instances was too low, and the size target is now the measured size. At
+depth 16 the frozen RTL synthesizes to 62,976 cells, the sixteen macros
+included, with 9,314 flip-flops and seven clock gates. Placement replaces
+the 7,208 buffers that synthesis inserts, so 55,752 standard cells come
+before repair. The block places as 65,833 instances in run r09 and routes
+as 77,307 cells. Most of the 11,474 cells added after placement are hold
+buffers on the decode inputs and the scan paths, and the run record r09
+accounts for all of them.
+
+The table splits the block by unit. Each unit was synthesized with the
+flow's own settings and its hierarchy kept, so the cells are counted where
+the RTL puts them. The units add up to 69,321 standard cells, 10% more than
+the flat synthesis, because the flat run maps across the unit boundaries
+and folds most of the inverters behind the flip-flops into the next gate.
+The areas agree within 2.5%, so the split holds for the flat block too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 9 9 8 9 9 39
+
+   * - Unit
+     - First estimate
+     - Cells
+     - Of which buffers
+     - Flip-flops
+     - Area (um2)
+     - Difference from the estimate
+   * - ``mof``
+     - 2,000
+     - 42
+     - 8
+     - 1
+     - 4.7
+     - The port registers sit in ``mof_buffer`` and ``mof_merge``, so the
+       top keeps the flush register and wiring.
+   * - ``mof_buffer``
+     - 8,000
+     - 10,267
+     - 746
+     - 1,651
+     - 1,214.9
+     - The write rotation is an eight-way multiplexer on each of 736 bits,
+       and the pointers are formed ahead for every take and issue.
+   * - ``mof_pair_check``
+     - 5,000
+     - 8,540
+     - 1,486
+     - 216
+     - 918.8
+     - Every lane takes each of its six predecessors from the group or the
+       history, and makes about 230 five-bit register compares.
+   * - ``mof_prefetch``
+     - 4,000
+     - 14,913
+     - 834
+     - 3,366
+     - 1,852.0
+     - 3,296 payload bits with a write enable, each with its own hold
+       multiplexer.
+   * - ``mof_window``
+     - 4,000
+     - 10,837
+     - 1,029
+     - 1,733
+     - 1,411.5
+     - 1,648 payload bits, each with the hold multiplexer and a refill
+       multiplexer from two queue positions and one bank.
+   * - ``mof_select``
+     - 3,000
+     - 3,166
+     - 305
+     - 0
+     - 340.6
+     - As estimated.
+   * - ``mof_merge``
+     - 14,000
+     - 18,027
+     - 2,216
+     - 1,936
+     - 2,355.7
+     - The crossbar is as estimated. The slot and output registers, the
+       zeroing of invalid slots and the consumer fields formed at every
+       position come on top.
+   * - ``mof_credit``
+     - 300
+     - 201
+     - 9
+     - 10
+     - 22.9
+     - As estimated.
+   * - ``mof_csr``, ``mof_csr_core``
+     - 2,500
+     - 3,297
+     - 503
+     - 389
+     - 407.6
+     - Each of the eight 32-bit counters has its own pending count and a
+       32-bit sum for reads.
+   * - ``mof_sync``, ``mof_reset_sync``, ``mof_clock_gate``
+     - small
+     - 31
+     - 0
+     - 12
+     - 6.3
+     - Two synchronizers, four reset synchronizers and seven clock gates.
+   * - units together
+     - 43,000
+     - 69,321
+     - 7,136
+     - 9,314
+     - 8,535.1
+     -
+   * - flat synthesis (run r09)
+     -
+     - 62,960
+     - 7,208
+     - 9,314
+     - 8,329.3
+     -
+
+The sixteen ``mof_sram_2p`` macros add 1,318.6 um2 to both totals.
+
+Two things carry most of the difference. ASAP7 has no flip-flop with an
+enable, and synthesis uses only DFFHQNx1, whose one output is inverted. A
+stored bit with a write enable therefore takes the flip-flop and a hold
+multiplexer of two gates, where the first estimate allowed little more
+than the flip-flop. The prefetch queue and the window hold 4,944 such
+bits. The estimate also left out the multiplexers in front of the
+crossbar: the refill of every window entry, the choice of each pair-check
+predecessor and the write rotation. The flip-flops themselves are within
+3% of the table above.
 
 Floorplan
 =========

@@ -345,3 +345,152 @@ What failed or went unchecked
   routing converged with r08's derating on both placements, after 28 and
   about 33 rip-up iterations, and with none of the other settings. No
   setting of the other layers removed the overflow at the pins.
+
+Cells added after placement
+===========================
+
+We counted the instances of r09's placed, clock-tree, global-route and
+final databases by the name prefix that each tool gives its cells
+(``clkbuf``, ``clkload``, ``delaybuf``, ``hold``, ``rebuffer``, ``clone``,
+``wire``, ``load_slew``, ``scan_*``, ``macro_clock_buffer``) and by
+master, reading them with OpenROAD's database API. Fill, decap, tap cells
+and the sixteen macros are not counted. Every cell of the final database
+carries one of these prefixes or was already in the placed database, and
+detailed routing and fill add none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Cells
+     - Placed
+     - Routed
+     - Added by
+   * - synthesized logic, flip-flops, clock gates and ties
+     - 55,760
+     - 55,752
+     - synthesis, less eight ties that the scan output buffers replace
+   * - port buffers (``input``, ``output``)
+     - 1,800
+     - 1,800
+     - placement
+   * - placement repair buffers (``place``, ``wire``, ``load_slew``)
+     - 8,273
+     - 8,260
+     - timing-driven placement, 13 of them removed by later setup repair
+   * - clock tree buffers (``clkbuf*``, ``delaybuf``), BUFx12 SLVT
+     -
+     - 896
+     - clock tree
+   * - macro clock leaves (``macro_clock_buffer``)
+     -
+     - 16
+     - clock tree script, one beside each macro
+   * - dummy loads (``clkload``), INVx1 to INVx8, CKINVDC, BUFx12
+     -
+     - 665
+     - clock tree
+   * - hold buffers (``hold``), BUFx2
+     -
+     - 9,533
+     - 5,411 after the tree, 4,122 at global route
+   * - setup repair (``rebuffer``, ``clone``)
+     -
+     - 87
+     - 22 after the tree, 65 at global route
+   * - slew, capacitance and long wires (``wire``, ``load_slew``)
+     -
+     - 281
+     - global route
+   * - scan port buffers and lockup latch
+     -
+     - 17
+     - scan stitching
+   * - total
+     - 65,833
+     - 77,307
+     -
+
+The hold buffers are 695 um2 of the 1,046 um2 added, and they follow the
+paths below. A buffer counts on the path whose ends it lies between,
+through any other buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers on
+     - After the tree
+     - Global route
+     - Routed
+   * - decode inputs to the input register
+     - 2,599
+     - 2,733
+     - 5,332
+   * - scan shift paths (``SI`` pins)
+     - 2,350
+     - 1,355
+     - 3,705
+   * - flip-flop to flip-flop, functional
+     - 339
+     - 24
+     - 363
+   * - macro inputs
+     - 71
+     - 0
+     - 71
+   * - other input ports (``scan_in``, APB, ``ren_credit``)
+     - 52
+     - 10
+     - 62
+   * - total
+     - 5,411
+     - 4,122
+     - 9,533
+
+The decode link's minimum input delay is 0 ps against the mean clock
+arrival at the registers, so every one of its 744 bits is delayed. After
+the tree most bits had three or four hold buffers, and after global route
+seven or eight. The routed block still misses hold at FF by 18.3 ps on 12
+of them. Global route put most of its hold buffers (2,478 of 4,122) in
+front of those placed after the tree, lengthening their chains.
+
+The tree builder added 665 dummy loads (``CTS-0207 Dummy loads
+inserted``), inverters and buffers with open outputs that even out the
+leaf loads. Each sits on a leaf net, and 611 leaf nets that otherwise drive
+only sequential cells count as trunks under the first added rule because
+of them. They are 611 of the 755
+trunk nets that the rule report holds to M6 and M7. The clock tree was not
+run again without them.
+
+.. code-block:: text
+
+   [INFO RSZ-0026] Removed 7208 buffers.
+   [INFO RSZ-0027] Inserted 799 BUFx2_ASAP7_75t_L input buffers.
+   [INFO RSZ-0028] Inserted 1003 BUFx2_ASAP7_75t_L output buffers.
+   [INFO CTS-0036]  inserted 6 delay buffers
+   [INFO RSZ-0032] Inserted 5411 hold buffers.
+   [INFO RSZ-0038] Inserted 289 buffers in 170 nets.
+   [INFO RSZ-0032] Inserted 745 hold buffers.
+
+The last line, from global route, disagrees with its database. Detailed
+placement counted 73,136 cells after the slew repair and 77,307 after the
+timing repair, whose setup part added 49, so the hold part added 4,122
+buffers. We take the database's figure and did not find why the message
+says 745. Two of the 799 input buffers are gone by the end of placement.
+
+Size by unit
+============
+
+The frozen RTL was synthesized again with the flow's settings and every
+module kept (``SYNTH_HIERARCHICAL`` 1, ``SYNTH_MINIMUM_KEEP_SIZE`` 0), in
+a scratch copy at one thread. The units add up to 69,321 standard cells
+with 7,136 synthesis buffers, 9,314 flip-flops and 8,535.1 um2, against the
+flat run's 62,960 cells, 7,208 buffers, 9,314 flip-flops and 8,329.3 um2.
+The flat run uses 3,584 inverters and the units 8,680. The table by unit is
+in the implementation plan (section Sizes, Cell count). A second run with
+the platform's own keep size (1,000 gates) folds the small modules into
+their parents and gives 69,157 standard cells.
+
+The figure of about 59,600 cells before repair came from r01, on the RTL of
+commit b3f0612 (67,612 cells less 7,976 buffers, 9,274 flip-flops). The
+frozen RTL gives 55,752 standard cells before repair and 9,314 flip-flops.
