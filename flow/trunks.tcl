@@ -119,7 +119,7 @@ proc bring_nets_back {aside} {
 }
 
 # The trunks are routed alone, global and detailed, on M6 and M7 with via
-# stacks down to their pins, and then held.
+# stacks down to their pins.
 proc route_trunks_first {} {
   set trunks [trunk_nets]
   set is_trunk [dict create]
@@ -140,6 +140,5 @@ proc route_trunks_first {} {
     }
   }
 
-  hold_trunks $trunks
   bring_nets_back $aside
 }

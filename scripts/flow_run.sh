@@ -67,7 +67,7 @@ floorplan_inputs="$common $constraints flow/floorplan.mk flow/tracks.tcl"
 place_inputs="$common $constraints flow/place.mk flow/padding.tcl flow/supplies.tcl"
 cts_inputs="$place_inputs flow/cts.mk flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl"
 route_inputs="$cts_inputs flow/route.mk flow/pre_grt.tcl"
-detail_inputs="$route_inputs flow/trunks.tcl flow/route_trunks.tcl flow/release_trunks.tcl"
+detail_inputs="$route_inputs flow/trunks.tcl flow/route_trunks.tcl flow/detail_route.tcl"
 
 step canonicalize "$dont_use_synth" do-yosys-canonicalize 1_1_yosys_canonicalize.rtlil "$synth_inputs"
 step yosys "$dont_use_synth" do-yosys 1_2_yosys.v "$synth_inputs"
@@ -102,7 +102,12 @@ step cts "$dont_use_common" "do-4_1_cts do-4_cts" "4_cts.odb 4_cts.sdc" "$cts_in
 step global_route "$dont_use_common" do-5_1_grt "5_1_grt.odb 5_1_grt.sdc" "$route_inputs"
 [ "$target" = grt ] && exit 0
 
-step detail_route "$dont_use_common" do-5_2_route 5_2_route.odb "$detail_inputs"
+# The clock trunks are routed in a session of their own, and detailed
+# routing then holds them.
+step trunks "$dont_use_common" "RUN_SCRIPT=$root/flow/route_trunks.tcl RUN_LOG_NAME_STEM=5_2_trunks run" \
+  5_2_trunks.odb "$route_inputs flow/trunks.tcl flow/route_trunks.tcl"
+step detail_route "$dont_use_common" "RUN_SCRIPT=$root/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route run" \
+  5_2_route.odb "$detail_inputs"
 [ "$target" = route ] && exit 0
 
 # The ECO on the routed database and every step after it run in the variant

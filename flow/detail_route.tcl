@@ -1,0 +1,36 @@
+# Detailed routing around the held clock trunks
+
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design 5_2_trunks.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] trunks.tcl]
+set_propagated_clock [all_clocks]
+
+# The trunks were routed in a session of their own, because the router
+# keeps most of its memory until the session ends.
+hold_trunks [trunk_nets]
+
+# The router runs to its own end, and reports its violations after every
+# iteration.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 1]
+detailed_route {*}$route_args
+
+# antenna repair as in the stock step
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+  set antenna_rounds 1
+  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+}
+
+release_trunks
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if {![design_is_routed]} {
+  error "detailed routing left nets unrouted"
+}
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
