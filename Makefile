@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/mof.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 
-.PHONY: all test ci picture function-checks bench mutants mutant-proofs coverage throughput reset-xcheck signoff
+.PHONY: all test ci picture function-checks bench mutants mutant-proofs coverage throughput reset-xcheck equivalence signoff
 
 all: test
 
@@ -27,6 +27,10 @@ throughput:
 
 reset-xcheck:
 	scripts/reset_xcheck.sh
+
+# RTL at the default depth against the frozen commit, outside CI
+equivalence:
+	tests/equivalence/run.sh
 
 # function checks, side by side under make -j; coverage since RTL freeze
 function-checks: bench coverage mutants reset-xcheck

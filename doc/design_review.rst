@@ -50,10 +50,9 @@ from a second reading of the plan and the requirements.
        alternates eight and four slots, 6,000 slots per kcycle.
      - serious
      - The refill uses the free count after this cycle's head advance, at
-       the same edge.
-     - scripts/throughput_depths.sh at depths 12 and 20; ``workload`` at 16.
-       Still open at 12: with fusion on, 7,903 micro-ops per kcycle (see
-       the README)
+       the same edge. Below a depth of 14 it takes back every entry that the
+       walk frees, not only eight.
+     - scripts/throughput_depths.sh at depths 12 and 20; ``workload`` at 16
    * - R4
      - A credit loop of five cycles with 32 credits gives 6.4 slots a cycle.
      - serious

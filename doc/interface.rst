@@ -152,10 +152,11 @@ Parameters
      - 8 to 63
      - Credits held after reset.
 
-Two sizes follow from them. The prefetch queue holds
-P = 8 * ceil((48 - D) / 8) entries (40 at D = 12, 32 at D = 16 to 20), and
-the fusion reach is six: the two halves of a pair are at most six micro-ops
-apart in program order.
+Three sizes follow from them. The prefetch queue holds
+P = 8 * ceil((48 - D) / 8) entries (40 at D = 12, 32 at D = 16 to 20). The
+window takes at most R micro-ops a cycle, with R = D for D below 14 and
+R = 8 from 14 up. The fusion reach is six: the two halves of a pair are at
+most six micro-ops apart in program order.
 
 Micro-op format
 ===============
@@ -525,7 +526,7 @@ At the end of the pair check cycle the window is refilled. The window holds
 micro-ops in program order, at most D. Let n be its occupancy during the
 cycle and a the number of micro-ops that leave it at the end of the cycle
 (see Selection). It then takes, oldest first, up to
-min(8, D - n + a) micro-ops, first from the prefetch queue and then from the
+min(R, D - n + a) micro-ops, first from the prefetch queue and then from the
 arriving group. The rest of the arriving group joins the prefetch queue. The
 queue never overflows, because reads are issued against S.
 
@@ -578,12 +579,14 @@ Some consequences:
   the case changes nothing there. At 12 and 13, a possible producer among
   the eight oldest whose consumer is not yet in the window leaves unfused.
   This is where window depth limits reach.
-* At depths 12 and 13 a stream with many fused pairs does not quite hold
-  eight micro-ops a cycle. A walk that passes more than eight entries leaves
-  the window short, because the refill never takes more than eight, and the
-  next walk then stops early at a possible producer. The bench measured
-  7,903 micro-ops per kcycle at depth 12 in its fusing workload. From depth
-  14 up the rate is eight a cycle.
+* A walk can pass more than eight entries, because a fused slot frees two
+  and claimed consumers are passed over. Below a depth of 14 the window
+  takes back all of them at the same edge, as far as the queue and the
+  arriving group hold micro-ops, since a window left short there
+  would stop the next walk early at a possible producer. From 14 up it takes
+  back eight a cycle and can be short for a few cycles, which costs neither
+  rate nor reach. The bench's fusing workload holds eight micro-ops a cycle
+  at every depth from 12 to 20.
 * If a producer leaves unfused, its selected consumer is not fused by that
   link, and the next link of the chain stays unselected.
 * A group followed by nothing (decode stalls) leaves as soon as all of it

@@ -37,7 +37,8 @@ The data moves west to east, and the floorplan follows it.
 #. The window (``WINDOW_DEPTH`` entries) and the prefetch queue hold checked
    micro-ops. The selector walks the window from its head, forms up to eight
    slots under the credit limit, and advances the head. Freed entries are
-   refilled at the same edge.
+   refilled at the same edge, up to the whole window below a depth of 14
+   and up to eight from 14 up (see Window refill).
 #. The merge crossbar reads the chosen producers and consumers into the slot
    register, and the output register next to the east edge drives rename.
 
@@ -96,6 +97,40 @@ read stages of eight, the window and the queue together must hold at least
 which gives 40 entries at a depth of 12 and 32 at 16 to 20. A multiple of
 eight keeps each queue position on one bank, so the queue needs no input
 multiplexer.
+
+Window refill
+-------------
+
+A walk can free more than eight entries in one cycle, because a fused slot
+frees both its producer and its consumer, and claimed consumers are passed
+over. For example, a full window of 12 that holds six adjacent
+``lui``/``addi`` pairs forms six fused slots and frees all twelve entries.
+The refill takes up to R entries a cycle, oldest first, from the queue and
+then from the arriving group:
+
+    R = D for D below 14, and R = 8 from 14 up
+
+While decode keeps the queue supplied, eight micro-ops a cycle need the
+refill to take eight in every cycle, or to make up a short cycle later.
+After a refill the window holds n entries, and the oldest n - 6 of them
+have six younger entries behind them, so they are settled. The next walk
+therefore passes at least n - 6 entries or forms eight slots, and leaves at
+least min(D - 6, 8) entries free. From a depth of 14 that is always eight
+or more, so a refill of eight is never short. At 12 and 13 it can be six or
+seven, and a refill of eight can never make up the loss. That is what held
+the fusing workload at 7,903 micro-ops per 1,000 cycles at depth 12. With
+R = D the window is full after every refill while the queue is supplied,
+and a full window settles its eight oldest entries, so every walk frees at
+least eight entries when credits allow.
+
+From 14 up a walk can still free more than eight entries, up to the whole
+window, and the window is then short until later walks free fewer than
+eight. This costs no throughput by the bound above, and no reach either,
+because only a full window lets a possible producer leave before its
+consumer question is settled. We keep R at eight there, so the frozen
+depth-16 logic is unchanged. ``tests/equivalence/run.sh``
+(``make equivalence``) proves the RTL at the default depth sequentially
+equivalent to the frozen commit.
 
 Credits
 -------
@@ -440,7 +475,8 @@ Stage timing at SS
        from the head for the slots up to each entry and one for the waiting
        candidates, leave bits straight from both, one-hot slot selects and a
        16-input AND-OR per payload bit; the refill and the queue read pick
-       among values formed ahead, by leave bits taken at the tail
+       among values formed ahead, by leave bits taken at the tail (R + 1
+       values, nine at depths of 14 and more, thirteen at 12)
    * - output register to rename port
      - clock-to-output plus wire, against 500 ps of output delay
 

@@ -39,6 +39,7 @@ module mof_model #(
 
   localparam int DEPTH = WINDOW_DEPTH;
   localparam int PREFETCH = 8 * ((48 - DEPTH + 7) / 8);
+  localparam int REFILL_LIMIT = (DEPTH < 14) ? DEPTH : 8;
   localparam int BUFFER_SIZE = 256;
   localparam int READY_LIMIT = 248;
   localparam int REACH = 6;
@@ -546,8 +547,8 @@ module mof_model #(
           next_window_count += 1;
         end
         refill = DEPTH - window_count + stop;
-        if (refill > 8) begin
-          refill = 8;
+        if (refill > REFILL_LIMIT) begin
+          refill = REFILL_LIMIT;
         end
         taken = 0;
         next_queue_count = 0;

@@ -30,6 +30,7 @@ module mof #(
 
   localparam int D = WINDOW_DEPTH;
   localparam int QUEUE_DEPTH = 8 * ((48 - WINDOW_DEPTH + 7) / 8);
+  localparam int REFILL_LIMIT = (WINDOW_DEPTH < 14) ? WINDOW_DEPTH : 8;
 
   logic                        rst;
   logic                        apb_reset;
@@ -61,7 +62,7 @@ module mof #(
   logic [D-1:0]                entry_live;
   logic [D-1:0]                head;
   logic [4:0]                  window_count;
-  logic [8:0]                  taken;
+  logic [REFILL_LIMIT:0]       taken;
 
   logic                        younger_empty;
   logic [5:0]                  credits;

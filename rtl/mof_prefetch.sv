@@ -6,7 +6,8 @@
 // window took in the same cycle are left behind the head and never read.
 module mof_prefetch #(
   parameter int WINDOW_DEPTH = 16,
-  localparam int QUEUE_DEPTH = 8 * ((48 - WINDOW_DEPTH + 7) / 8)
+  localparam int QUEUE_DEPTH = 8 * ((48 - WINDOW_DEPTH + 7) / 8),
+  localparam int REFILL_LIMIT = (WINDOW_DEPTH < 14) ? WINDOW_DEPTH : 8
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -14,13 +15,14 @@ module mof_prefetch #(
   input  logic                          test_mode,
   input  logic [7:0]                    group_valid,
   input  logic [7:0][102:0]             group_entry,
-  input  logic [8:0]                    taken,
+  input  logic [REFILL_LIMIT:0]         taken,
   output logic [QUEUE_DEPTH-1:0][102:0] queue_entry,
   output logic [QUEUE_DEPTH-1:0]        queue_head,
   output logic [5:0]                    queue_count
 );
 
   localparam int Q = QUEUE_DEPTH;
+  localparam int R = REFILL_LIMIT;
 
   logic         clear;
   logic [Q-1:0] head;
@@ -53,7 +55,7 @@ module mof_prefetch #(
 
   always_comb begin
     count_next = '0;
-    for (int x = 0; x <= 8; x++) begin
+    for (int x = 0; x <= R; x++) begin
       count_next = count_next | ({6{taken[x]}} & (count_base - 6'(x)));
     end
   end
@@ -89,8 +91,10 @@ module mof_prefetch #(
     for (int slot = 0; slot < Q; slot++) begin
       next_head[slot] = 1'b0;
       next_tail[slot] = 1'b0;
-      for (int x = 0; x <= 8; x++) begin
+      for (int x = 0; x <= R; x++) begin
         next_head[slot] = next_head[slot] | (taken[x] & head[(slot - x + Q) % Q]);
+      end
+      for (int x = 0; x <= 8; x++) begin
         next_tail[slot] = next_tail[slot] | (group_size[x] & tail[(slot - x + Q) % Q]);
       end
     end

@@ -7,7 +7,12 @@
 // modulo the common divisor of the sizes, so the fill multiplexer stays narrow.
 module mof_window #(
   parameter int WINDOW_DEPTH = 16,
-  localparam int QUEUE_DEPTH = 8 * ((48 - WINDOW_DEPTH + 7) / 8)
+  localparam int QUEUE_DEPTH = 8 * ((48 - WINDOW_DEPTH + 7) / 8),
+  // Below 14 entries the refill takes up to the whole window. A walk can free
+  // more than eight entries, and at these depths a window left short stops
+  // the next walk early enough to lose throughput. From 14 up a refill of
+  // eight always keeps up.
+  localparam int REFILL_LIMIT = (WINDOW_DEPTH < 14) ? WINDOW_DEPTH : 8
 ) (
   input  logic                                clk,
   input  logic                                rst,
@@ -28,7 +33,7 @@ module mof_window #(
   output logic [WINDOW_DEPTH-1:0]             entry_live,
   output logic [WINDOW_DEPTH-1:0]             head,
   output logic [4:0]                          window_count,
-  output logic [8:0]                          taken
+  output logic [REFILL_LIMIT:0]               taken
 );
 
   function automatic int common_divisor(input int first, input int second);
@@ -47,6 +52,7 @@ module mof_window #(
 
   localparam int D = WINDOW_DEPTH;
   localparam int Q = QUEUE_DEPTH;
+  localparam int R = REFILL_LIMIT;
   localparam int QUEUE_STEP = common_divisor(D, Q);
   localparam int BANK_STEP = common_divisor(D, 8);
 
@@ -59,9 +65,9 @@ module mof_window #(
   logic [3:0]       group_count;
   logic [5:0]       stream_count;
   logic [4:0]       free_count;
-  logic [D-1:0][7:0] fill_offset;
-  logic [Q-1:0][7:0] queue_offset;
-  logic [7:0][7:0]  group_offset;
+  logic [D-1:0][R-1:0] fill_offset;
+  logic [Q-1:0][R-1:0] queue_offset;
+  logic [7:0][R-1:0] group_offset;
   logic [D-1:0]     fill_any;
   logic [D-1:0][102:0] fill_data;
   logic [D-1:0]     write;
@@ -69,7 +75,7 @@ module mof_window #(
   logic [D-1:0]     live;
   logic [D-1:0]     live_next;
 
-  logic [8:1]       taken_at_least;
+  logic [R:1]       taken_at_least;
   logic [3:0]       stream_taken;
   logic [5:0]       count_base;
   logic [D:0]       leave_exactly;
@@ -84,7 +90,7 @@ module mof_window #(
   // offset of each free position from the tail
   always_comb begin
     for (int w = 0; w < D; w++) begin
-      for (int offset = 0; offset < 8; offset++) begin
+      for (int offset = 0; offset < R; offset++) begin
         fill_offset[w][offset] = tail[(w - offset + D) % D];
       end
     end
@@ -102,7 +108,7 @@ module mof_window #(
 
   always_comb begin
     for (int slot = 0; slot < Q; slot++) begin
-      for (int offset = 0; offset < 8; offset++) begin
+      for (int offset = 0; offset < R; offset++) begin
         queue_offset[slot][offset] = queue_head[(slot - offset + Q) % Q] & (queue_count > 6'(offset));
       end
     end
@@ -110,7 +116,7 @@ module mof_window #(
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      for (int offset = 0; offset < 8; offset++) begin
+      for (int offset = 0; offset < R; offset++) begin
         group_offset[b][offset] = group_valid[b] & (queue_count + {3'd0, 3'(b) - group_first} == 6'(offset));
       end
     end
@@ -174,7 +180,7 @@ module mof_window #(
   assign free_count = 5'(D) - count;
 
   always_comb begin
-    for (int x = 1; x <= 8; x++) begin
+    for (int x = 1; x <= R; x++) begin
       taken_at_least[x] = free_count >= 5'(x);
       for (int w = 0; w < D; w++) begin
         taken_at_least[x] = taken_at_least[x] | (tail[w] & leave[(w + x - 1) % D]);
@@ -185,17 +191,17 @@ module mof_window #(
 
   always_comb begin
     taken[0] = ~taken_at_least[1];
-    for (int x = 1; x < 8; x++) begin
+    for (int x = 1; x < R; x++) begin
       taken[x] = taken_at_least[x] & ~taken_at_least[x+1];
     end
-    taken[8] = taken_at_least[8];
+    taken[R] = taken_at_least[R];
   end
 
   // occupancy
-  // Every free position is refilled up to the stream and eight a cycle, so
-  // the new count is min(D, count - leaving + min(8, stream)). The leaving
-  // count comes late and picks one of the values formed ahead.
-  assign stream_taken = (stream_count >= 6'd8) ? 4'd8 : stream_count[3:0];
+  // Every free position is refilled up to the stream and R a cycle, so the
+  // new count is min(D, count - leaving + min(R, stream)). The leaving count
+  // comes late and picks one of the values formed ahead.
+  assign stream_taken = (stream_count >= 6'(R)) ? 4'(R) : stream_count[3:0];
   assign count_base = {1'b0, count} + {2'd0, stream_taken};
 
   always_comb begin
@@ -229,7 +235,7 @@ module mof_window #(
         next_head[w] = leave[(w - 1 + D) % D] & ~leave[w];
       end
       next_tail[w] = 1'b0;
-      for (int x = 0; x <= 8; x++) begin
+      for (int x = 0; x <= R; x++) begin
         next_tail[w] = next_tail[w] | (taken[x] & tail[(w - x + 2 * D) % D]);
       end
     end
