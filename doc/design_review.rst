@@ -10,7 +10,11 @@ run that covers it. Severity is "serious" where the case loses
 correctness, throughput or a sign-off target, and "minor" otherwise.
 
 Rows R1 to R15 came from the first review of the plan, and rows S1 to S4
-from a second reading of the plan and the requirements.
+from a second reading of the plan and the requirements. Rows T1 and T2
+came from the review of the refill change after RTL freeze (section
+Window refill of the plan), by a reviewer who had the statement of work
+and the changed plan only and worked depths 12 to 20 through a cycle
+model of the plan's rules.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +177,27 @@ from a second reading of the plan and the requirements.
      - A possible producer is also settled when nothing younger is left
        upstream of the window.
      - bench run ``stall``
+   * - T1
+     - Depth 14, six ``lui x10`` to ``lui x15`` followed by six loads
+       ``ld xN,0(xN)``, repeated at eight a cycle. Read without the
+       specification's rule, the plan lets every unsettled producer of a
+       full window leave, and one pair in three is lost at depth 14 with
+       nothing gained in the refill.
+     - minor
+     - The specification already limits it: in a full window only the
+       eight oldest positions may leave unsettled. The plan now states
+       that rule. No test of fused-pair counts against a bound at depth 14
+       was added, because the bench cannot change the depth.
+     - bench ``fusion`` and ``workload`` at 16 against the model;
+       ``scripts/throughput_depths.sh`` at 12 to 20 for throughput only
+   * - T2
+     - Depths 12 and 13: the plan said a full window settles its eight
+       oldest entries, while six and seven of them have six younger entries
+       behind them. The select row gave no figure for depth 13 (14 values)
+       and the plan gave no release for a producer with nothing behind it.
+     - minor
+     - Text corrected: at 12 and 13 eight a cycle comes from letting the
+       oldest eight of a full window leave, at a cost in reach that the
+       statement of work accepts. Depth 13 added; the release when nothing
+       younger is in the block is stated.
+     - ``scripts/throughput_depths.sh`` at 12 and 13; bench run ``stall``

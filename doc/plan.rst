@@ -119,15 +119,20 @@ least min(D - 6, 8) entries free. From a depth of 14 that is always eight
 or more, so a refill of eight is never short. At 12 and 13 it can be six or
 seven, and a refill of eight can never make up the loss. That is what held
 the fusing workload at 7,903 micro-ops per 1,000 cycles at depth 12. With
-R = D the window is full after every refill while the queue is supplied,
-and a full window settles its eight oldest entries, so every walk frees at
-least eight entries when credits allow.
+R = D the window is full after every refill while the queue is supplied.
+In a full window the eight oldest positions may leave even when a possible
+producer among them is still unsettled, so every walk frees at least eight
+entries when credits allow. At 12 and 13 that lets two or one of them leave
+early, a loss of reach that the statement of work accepts below 16. A
+possible producer with nothing younger anywhere in the block counts as
+settled, so a trailing producer leaves when decode goes idle.
 
 From 14 up a walk can still free more than eight entries, up to the whole
 window, and the window is then short until later walks free fewer than
 eight. This costs no throughput by the bound above, and no reach either,
 because only a full window lets a possible producer leave before its
-consumer question is settled. We keep R at eight there, so the frozen
+consumer question is settled, and then only from its eight oldest
+positions. We keep R at eight there, so the frozen
 depth-16 logic is unchanged. ``tests/equivalence/run.sh``
 (``make equivalence``) proves the RTL at the default depth sequentially
 equivalent to the frozen commit.
@@ -476,7 +481,7 @@ Stage timing at SS
        candidates, leave bits straight from both, one-hot slot selects and a
        16-input AND-OR per payload bit; the refill and the queue read pick
        among values formed ahead, by leave bits taken at the tail (R + 1
-       values, nine at depths of 14 and more, thirteen at 12)
+       values, nine at depths of 14 and more, thirteen at 12 and fourteen at 13)
    * - output register to rename port
      - clock-to-output plus wire, against 500 ps of output delay
 
