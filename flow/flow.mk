@@ -4,7 +4,7 @@ FLOW_RESULTS = build/flow/results/asap7/mof/base
 FLOW_PLACED = $(FLOW_RESULTS)/3_place.odb
 FLOW_LOG = bash -o pipefail -c
 
-.PHONY: flow-synth flow-floorplan flow-place flow-place-timing flow-cts flow-grt flow-route flow-final flow-report flow-check flow-early flow-check-floorplan flow-ci
+.PHONY: flow-synth flow-floorplan flow-place flow-place-timing flow-cts flow-grt flow-route flow-eco flow-final flow-report flow-check flow-early flow-check-floorplan flow-ci
 
 flow-synth:
 	$(FLOW_LOG) 'scripts/flow_run.sh synth 2>&1 | tee build/flow-synth.log'
@@ -26,6 +26,10 @@ flow-grt:
 
 flow-route:
 	$(FLOW_LOG) 'scripts/flow_run.sh route 2>&1 | tee build/flow-route.log'
+
+# timing and electrical ECO on the routed database, in the flow variant eco
+flow-eco:
+	$(FLOW_LOG) 'scripts/flow_run.sh eco 2>&1 | tee build/flow-eco.log'
 
 # routed, filled and streamed: 6_final.odb, .v, .def and .gds
 flow-final:

@@ -1,0 +1,212 @@
+==================================================
+r10: trunks first, channels in the macro columns
+==================================================
+
+Run
+===
+
+The frozen netlist (RTL commit 9679dfb; the refill change of commit
+c939e0e leaves depth 16 equivalent) with the flow of commits 1e02f67 to
+d4e3163, at 8 threads, through placement, the clock tree and global
+routing. Detailed routing is left for a session of its own. Several trials
+on r09's databases, listed under Trials, decided the changes.
+
+Changes against r09
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - the macros of a column stand 2 um apart (``flow/macros.tcl``)
+     - r09's global routing overflowed only over the columns, in the
+       gcells where the M5 straps cross them (x 7.4 um and 39.9 um). Over a
+       macro only M6 crosses the column, and the power stacks take M6
+       tracks there. The seven channels of a column carry M2 and M4 across,
+       about 670 tracks a column.
+   * - no dummy loads in the tree (``-dont_use_dummy_load``)
+     - The 665 dummy loads of r09 sat on 611 leaf nets, which then counted
+       as trunks. Without them a leaf net drives registers only: 132 trunk
+       nets instead of 755, and no net that drives both.
+   * - trunks routed first and held (``flow/trunks.tcl``,
+       ``flow/route_trunks.tcl``, ``flow/detail_route.tcl``)
+     - The detailed router treats the global router's clock layers as
+       advice and left 17,182 trunk shapes below M6 in r09. The trunks now
+       get global routes on M6 and M7 alone and are routed in detail with
+       every other net set aside, then held as special wiring while the
+       rest is routed.
+   * - the router runs to its own end
+     - r09 stopped it after three iterations.
+   * - placement density 0.70 again
+     - 0.65 left the first routing iteration as it was and cost 60 ps.
+   * - post-route ECO stage (``flow/eco.tcl``, flow variant ``eco``)
+     - setup, hold, slew and capacitance repair on extracted parasitics,
+       then incremental routing with the trunks held.
+   * - macro straps of 0.408 um, M8 over the macros (``flow/pdn.tcl``,
+       ``flow/pdn_post.tcl``)
+     - static drop at the macros (r09: VDD 4.23%, VSS 3.26%).
+   * - scan ports on their chain's clock, clocks synchronous in shift
+     - r09's shift setup at ``scan_in[6]`` (-4.27 ns) and the missing
+       mission-mode budget of the scan ports.
+
+Placement and clock tree
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r09
+     - r10
+   * - placed instances
+     - 65,833
+     - 65,621
+   * - placed WNS at SS after ``repair_design``
+     - -82.9 ps (density 0.65)
+     - -5.5 ps, 4 endpoints (density 0.70)
+   * - trunk nets, leaf nets
+     - 755, 166 (611 leaves with a dummy load)
+     - 132, 743
+   * - insertion and skew at SS, placement estimate
+     - 213.7 ps
+     - 212.1 ps, 47.3 ps (TT 161.3 and 36.1, FF 132.4 and 29.8)
+   * - setup after the tree's repair
+     - +0.15 ps
+     - +1.0 ps (438 endpoints repaired)
+   * - hold buffers after the tree
+     - 5,411
+     - 5,228 (+3.4% area)
+
+The floorplan check passes on the placed database: 53.9% of the core with
+taps and macros, SLVT 9.5%, 0 of the 727 M6 and 460 M7 reserved tracks
+without an obstruction. The new grid has 8,208 stacks on VDD and 7,860 on
+VSS from M5 to M8.
+
+Global routing
+==============
+
+The derating is r09's (M2 to M5 0.25, M6 and M7 0.10). With the channels
+the overflow left after each five rip-up iterations fell much faster than
+in r09, and the overflowing gcells were again all over the columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overflowing gcells after
+     - 5
+     - 10
+     - 20
+     - 30
+     - 60
+   * - r09, no channels
+     - 256
+     - 91
+     - 24
+     - 2
+     - none after about 33
+   * - r10, channels
+     - 77
+     - 1
+     - none
+     -
+     -
+   * - r10, channels, M2 and M3 derated a further 20% east of x = 50 um
+     - 94
+     - 5
+     - 4
+     - stopped
+     -
+   * - r09's placement, no channels, M2 and M3 derated as in the row above
+     - 299
+     - 111
+     - 62
+     - 54
+     - 16 (GRT-0116)
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              502520        251409           50.03%             0 /  0 /  0
+   M3              700027        447258           63.89%             0 /  0 /  0
+   M4              535939        169515           31.63%             0 /  0 /  0
+   M5              534194        256784           48.07%             0 /  0 /  0
+   M6              359027         60609           16.88%             0 /  0 /  0
+   M7              369899        103582           28.00%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 900603 um
+   Took 290 seconds: global_route ... -congestion_iterations 60
+
+Global routing itself took 290 s against r09's two hours. M3 carries 63.9%
+of its derated capacity and M2 50.0% (r09: 70.8% and 54.2%). The heavier
+derating of M2 and M3 east of the pair check, where nine in ten of r09's
+router violations lay, still left overflow over the columns, so the flow
+keeps r09's derating.
+
+Trials on r09's databases
+=========================
+
+Detailed routing to its own end. The router was started again on r09's
+routed database (``5_2_route.odb``) with no end iteration, at 10 threads
+beside other jobs. It did not continue from r09's wires: it began a full
+first iteration, reached 20% after 11 minutes with 21.9 GB, and was
+stopped at 26 GB so that the machine could take the other runs. No figure
+after the third iteration exists yet.
+
+Trunks alone. ``route_trunks_first`` on r09's global-route database (755
+trunks, with r09's dummy loads) set 77,433 nets aside, routed the trunks
+globally on M6 and M7 in 10 s (24,682 um, no overflow) and started the
+detailed router on them alone. Its first iteration left 2,281 violations
+and the second was down to 1,593 at 40% when the trial was stopped. The
+router's memory reached 14.7 GB at 4 threads for the trunks alone, which
+is why the trunks now have a session of their own. The 909,814 guides of
+the nets set aside came back identical (sorted and hashed before and
+after).
+
+The ECO stage. ``flow/eco.tcl`` on r09's routed database, at 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS (setup) and FF (hold)
+     - before
+     - after repair, on estimated parasitics for the changed nets
+   * - setup WNS
+     - -123.6 ps
+     - +0.006 ps
+   * - setup endpoints repaired
+     - 366
+     - 0 left
+   * - hold WNS
+     - -19.0 ps
+     - +0.121 ps (11 hold buffers)
+   * - slew and capacitance
+     - 34 slew and 1 capacitance violation found by ``repair_design``
+     - 19 buffers, 1 resize
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 198 instances: 58 up, 0 up match, 0 down, 140 VT
+   [INFO RSZ-0043] Swapped pins on 51 instances.
+   [INFO RSZ-0049] Cloned 4 instances.
+   [INFO RSZ-0032] Inserted 11 hold buffers.
+   Took 1632 seconds: repair_timing -repair_tns 100 -verbose
+   eco: 34 cells added, 690 nets to route again
+
+The before figures equal ``signoff``'s for setup (-123.6 ps) and are
+0.7 ps off for hold (-18.3 ps). The first try stopped on its own check,
+because a resized flip-flop sat on a leaf net that r09's dummy loads made
+a trunk; the second try held only the trunks that drive clock cells. Its
+detailed routing started a full first iteration and needed 30 GB at a
+fifth of it, at 6 threads, so it was stopped. The slack after routing is
+therefore not known, and on r10 the ECO must run alone on the machine.
+
+What failed or went unchecked
+=============================
+
+- Detailed routing of r10 has not run; the rule report, the routed clock
+  tree, routed timing, IR drop, DRC and LVS of r10 are not measured.
+- The ECO stage has not run to its end on any database.
+- The macro straps' drop figures (1.27% and 1.22%) come from a trial on
+  r09's placement and power with the grid rebuilt, not from ``signoff``.
+- The trunk-only routing of r10's 132 trunks has not run.

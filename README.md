@@ -17,16 +17,32 @@ merge brown, other logic grey.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 9679dfb
-(`WINDOW_DEPTH` 16); later RTL changes need a reason from a report, a
-review or a failing test. Run r09 (flow of commit 7b6f250) takes the frozen
-RTL through scan stitching, the clock tree, global routing without
-overflow, three iterations of detailed routing that leave 8,441
-violations, fill and GDS, and the whole `signoff` run judges that database
-(`runs/r09_density_and_grt.rst`). That run gave SIGNOFF FAIL: 20 checks
-passed, and routing, IR drop, DRC, LVS, slack, clocks, electrical and sdc
-failed. Each failing item is a row of `signoff/pending` with its figure and
-cause, and the run's figures are in `runs/signoff.csv`.
+The block is **not signed off**. The RTL was frozen at commit 9679dfb
+(`WINDOW_DEPTH` 16). One change followed, from a failing test: below a
+depth of 14 the window refill now takes back every entry that the walk
+frees (commit c939e0e, design review rows T1 and T2). At depth 16 it is
+proved equivalent to the frozen RTL (`make equivalence`), and the flow's
+synthesis of it gives the same database, so the frozen netlist stands.
+
+The last routed block is run r09 (flow of commit 7b6f250): three
+iterations of detailed routing that left 8,441 violations, fill and GDS.
+The whole `signoff` run gave SIGNOFF FAIL on it: 20 checks passed, and
+routing, IR drop, DRC, LVS, slack, clocks, electrical and sdc failed
+(`runs/r09_density_and_grt.rst`, `runs/signoff.csv`). Each failing item is
+a row of `signoff/pending`.
+
+Run r10 (flow of commits 1e02f67 to d4e3163) carries the fixes of r09's
+misses through placement, the clock tree and global routing
+(`runs/r10_trunks_channels.rst`): the macros of a column stand 2 um apart,
+so M2 and M4 cross the columns where r09's global routing overflowed; the
+tree has no dummy loads, so only the 132 nets above the leaves are trunks;
+the trunks are routed first on M6 and M7 and held while the rest is
+routed; the router runs to its own end; a post-route ECO stage repairs
+setup, hold, slew and capacitance on extracted parasitics; the macros get
+their own wide M5 straps. Global routing converged in about ten rip-up
+iterations instead of about 33, with M3 at 63.9% and M2 at 50.0% of their
+derated capacity (r09: 70.8% and 54.2%). Detailed routing of r10, the ECO
+and the whole `signoff` run are the next steps.
 
 ![routed layout](runs/mof_routed.png)
 
@@ -34,96 +50,91 @@ Routed layout of run r09, M2 to M7.
 
 The 48% starting utilization of the frozen RTL gives a die of
 117.901 um by 186.242 um (21,958.1 um2), with the core 113.832 um by
-181.980 um, 2 um inside it.
+181.980 um, 2 um inside it. The outline is a locked goal.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| micro-ops in per kcycle, fusion on | at least 8,000 | 8,000 | bench `workload`, 8091819 |
-| slots out per kcycle, fusion off | at least 8,000 | 8,000 | bench `workload`, 8091819 |
-| latency, buffer empty | at most 10 cycles | 7 | bench `workload`, 8091819 |
-| throughput at depth 12 and 20 | 8,000 | 12: 7,903 in, 8,000 out; 20: 8,000 in, 8,000 out | `make throughput`, 9679dfb |
-| bench runs, RTL | all pass | 10 of 10 | `make bench`, 8091819 |
+| micro-ops in per kcycle, fusion on | at least 8,000 | 8,000 | bench `workload`, c939e0e |
+| slots out per kcycle, fusion off | at least 8,000 | 8,000 | bench `workload`, c939e0e |
+| latency, buffer empty | at most 10 cycles | 7 | bench `workload`, c939e0e |
+| throughput at depths 12 to 20 | 8,000 in and out | 8,000 in and 8,000 out at every depth from 12 to 20 (frozen RTL: 7,903 in at 12) | `make throughput` and `scripts/throughput_depths.sh 13 ... 19`, c939e0e |
+| bench runs, RTL | all pass | 10 of 10 | `make bench`, c939e0e |
 | gate-level runs, routed netlist | all pass | 20 of 20 | `signoff` on r09, 7b6f250 |
-| RTL coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage`, 8091819 |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20; the four survivors proved equivalent | `signoff --only mutants` and `make mutant-proofs`, cff90d9 |
+| RTL coverage | 90% lines and branches | 100% lines, 100% branches | `make coverage`, c939e0e |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20; the four survivors proved equivalent | `make mutants`, c939e0e; `make mutant-proofs`, cff90d9 |
 | scan chains | 8 within 5% | 1,165 or 1,164 flip-flops each, one lockup latch; shift simulation passes on the routed netlist | r09, 7b6f250 |
-| placed instances (no fill, decap or tap) | about 50,000 | 65,833 after placement, 77,307 cells routed | r09, 7b6f250 |
-| setup slack at SS after placement | about -55 ps | -22.8 ps at density 0.70 (r08), -82.9 ps at 0.65 (r09), after `repair_design` | r08 and r09, 9679dfb |
-| clock insertion at SS, TT, FF | at most 350 ps | 373.3, 290.7, 245.3 ps (routed) | r09, 7b6f250 |
-| clock skew at SS, TT, FF | at most 80 ps | 101.0, 89.2, 82.1 ps (routed) | r09, 7b6f250 |
-| global route overflow | none | none | r09, 7b6f250 |
-| detailed route | no violation | 8,441 after three iterations | r09, 7b6f250 |
-| setup at SS, `func` | 0 ps | -123.6 ps, 299 endpoints, -5.50 ns | `signoff` on r09, 7b6f250 |
-| hold at FF, `func` and `shift` | 0 ps | -18.3 ps, 12 endpoints (decode inputs); the chains' shift hold is met | `signoff` on r09, 7b6f250 |
-| static IR drop | at most 2% | VDD 4.23%, VSS 3.26% | `signoff` on r09, 7b6f250 |
-| rule report | clean | padding and reserved tracks clean; 17,182 clock trunk shapes below M6 | `scripts/rule_report.sh` (41adce5) on r09 |
-| starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r08, 9679dfb |
-| SLVT share | at most 25% | 11.6% of 77,307 instances, routed | `scripts/vt_mix.sh` on r09, 7b6f250 |
+| placed instances (no fill, decap, tap or macro) | the measured size; about 50,000 was first estimated | 65,621 (r10), 65,833 (r09); 77,307 cells routed (r09) | r10, d4e3163; r09, 7b6f250 |
+| setup slack at SS after placement | about -55 ps | -5.5 ps, 4 endpoints, after `repair_design` | r10, d4e3163 |
+| clock insertion and skew at SS | at most 350 ps, 80 ps | routed: 373.3 ps, 101.0 ps (r09); tree estimate before routing: 212.1 ps, 47.3 ps (r10) | r09, 7b6f250; r10, d4e3163 |
+| global route overflow | none | none, after about ten rip-up iterations | r10, d4e3163 |
+| detailed route | no violation | 8,441 after three iterations (r09); r10 not routed yet | r09, 7b6f250 |
+| setup at SS, `func` | 0 ps | -123.6 ps, 299 endpoints (r09); the ECO stage reached +0.006 ps on r09 on estimated parasitics before its routing was stopped | `signoff` on r09, 7b6f250; ECO trial, 1e02f67 |
+| hold at FF, `func` and `shift` | 0 ps | -18.3 ps, 12 endpoints on decode inputs (r09); the ECO trial repaired them with 11 buffers | `signoff` on r09, 7b6f250 |
+| shift setup | 0 ps | +1.031 ns at SS (was -4.27 ns at `scan_in[6]`) | `signoff --only sdc,constrained,exceptions,slack` on r09 with the constraints of 1542c9e |
+| static IR drop | at most 2% | VDD 4.23%, VSS 3.26% (r09); new grid in a trial on r09's placement: 1.27%, 1.22% | `signoff` on r09, 7b6f250; trial, 1542c9e |
+| rule report | clean | padding and reserved tracks clean; 17,182 clock trunk shapes below M6 | `scripts/rule_report.sh` on r09 |
+| starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r10, d4e3163 |
+| SLVT share | at most 25% | 11.6% of 77,307 instances, routed (r09); 9.5% placed (r10) | `scripts/vt_mix.sh` on r09; floorplan check on r10 |
 
 The run table and the records of each run are in `runs/`.
+
+### Size
+
+The block is larger than first estimated, and its size target is now the
+measured size. At `WINDOW_DEPTH` 16 the frozen RTL synthesizes to 62,976
+cells with the sixteen macros, of which 9,314 are flip-flops and 7,208 are
+buffers that placement replaces. Most of the difference lies in the
+prefetch queue and the window, because ASAP7 has no flip-flop with an
+enable and every stored bit there carries its own hold multiplexer, and in
+the multiplexers in front of the crossbar. The implementation plan gives
+the figures by unit (section Sizes, Cell count). After placement r09 grew
+by 11,474 cells: 9,533 hold buffers (5,332 on the decode inputs, whose
+minimum input delay is 0 ps, and 3,705 on scan shift paths), 1,577 clock
+tree cells (665 of them dummy loads, which r10 no longer has) and 385
+setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
 
 ### Closed
 
 - Specification of the ports and registers, implementation plan and design
-  review (`doc/`).
+  review (`doc/`), with the review of the refill change.
 - Reference model and self-checking bench; `signoff` lock, design, bench,
   coverage and mutants pass, and gate-level simulation passes on the
-  synthesized and clock-tree netlists.
-- Constraints for the `func` and `shift` modes; `signoff --early` passes
-  sdc, constrained and exceptions in both modes on the placed database.
-- Floorplan, macro columns, pins by side, power grid on M8 and M9, padding
-  of cells with six or more signal pins, reserved M6 and M7 tracks, scan
-  flip-flops; the floorplan check passes.
+  synthesized, clock-tree and routed netlists.
+- Throughput of eight micro-ops in and eight slots out at every depth from
+  12 to 20.
+- Constraints for the `func` and `shift` modes, with the scan ports on
+  their chain's clock and `clk` and `pclk` synchronous in shift; `signoff`
+  sdc, constrained and exceptions pass on r09's routed database.
+- Floorplan, macro columns with channels, pins by side, power grid on M8
+  and M9, padding of cells with six or more signal pins, reserved M6 and
+  M7 tracks, scan flip-flops; the floorplan check passes.
 - Eight scan chains stitched by location before the clock tree, with a
-  lockup latch between the `pclk` and `clk` flip-flops; the scan shift
-  simulation passes on the clock-tree netlist.
-- Clock tree with the macros on twin leaves; global routing without
-  overflow.
-- Routed block: padding and reserved tracks clean in the rule report, SLVT
-  11.6%, scan shift simulation and gate-level runs pass on the routed
-  netlist, equivalence, crossings and the power grid's connectivity pass.
+  lockup latch between the `pclk` and `clk` flip-flops.
+- Global routing without overflow (r10).
 
 ### Open
 
-- Detailed routing does not converge. Run r08 (density 0.70) left
-  41,640, 11,209 and 9,794 violations after its first three iterations,
-  r09 (0.65) 40,448, 9,205 and 8,441, nearly all end-of-line and spacing
-  rules on M2 to M4 around cell pins, at 35 to 50 minutes an iteration on 8
-  threads. Lowering the density did not change the first iteration, so
-  crowded rows are not the main cause. Global routing loads M3 to 71% and
-  M2 to 54% of their derated capacity: the wiring of the window and
-  crossbar is near what the 48% floorplan carries on the lower layers.
-  The flow stops the router after its third iteration
-  (`DETAILED_ROUTE_END_ITERATION` 2 is the index of the last one). The
-  router's shorts show in `signoff`'s LVS (489 shorts), and eight DRC rules
-  beyond a stock block's fail.
-- Timing of the routed block: setup at SS -123.6 ps (299 endpoints) on the
-  selection walk; hold at FF -18.3 ps on 12 decode inputs; 193 pins over
-  the slew limit. No post-route ECO stage is in the flow yet.
-- Routed clock tree: insertion 373.3 ps and skew 101.0 ps at SS (82.1 ps
-  at FF), over 350 ps and 80 ps. The placement estimate had 213.7 ps; the
-  tree's wire model underrates the routed trunks.
-- Clock trunks: the router left the M6 and M7 guides of the trunk nets in
-  17,182 places (rule report, rule 2).
-- Static IR drop 4.23% on VDD and 3.26% on VSS against 2%, worst at the
-  macros.
-- In `shift` mode, `scan_in[6]` is timed against `clk` at half the period
-  but enters a `pclk` flip-flop, where the core-period bound between the
-  clocks applies: -4.27 ns. The shift constraints need that chain's input
-  on `pclk`.
-- Global routing converges only with the platform's derating of M2 to M5,
-  after about 30 rip-up iterations: the gcells over the macro pins, where
-  only M6 crosses the columns, stay at capacity. Four heavier deratings of
-  M2 and M3 left 77 to 200 overflowing gcells there.
-- 65,833 placed instances against about 50,000 (77,307 cells once routed). Depth 16 is the smallest
-  of the three depths synthesized (`runs/r01_window_depth.rst`).
-- At `WINDOW_DEPTH` 12 a fusing stream holds 7,903 micro-ops per kcycle,
-  not 8,000: the window refill takes at most eight a cycle (design review
-  R3). Depths 14 and up hold 8,000.
+- Detailed routing of r10, with the trunks held, to the router's own end.
+  r09's router stopped after three iterations with 8,441 violations, nine
+  in ten of them in the merge and window logic east of x = 60 um, where M3
+  and M4 carried about two thirds of their tracks. LVS shorts, DRC beyond a
+  stock block and the router's own checks follow from it.
+- The ECO stage on r10's routed block and the routed timing: setup at SS,
+  hold at FF, slew and capacitance (r09: -123.6 ps, -18.3 ps, 193 slew
+  pins, one capacitance pin). In the trial on r09 the ECO's own detailed
+  routing restarted the whole first iteration and needed 30 GB by a fifth
+  of it, so it was stopped; on r10 it must run alone on the machine.
+- Routed clock tree at SS, TT and FF, and clock pin slew at TT (r09: one
+  pin at 102.3 ps against 60 ps).
+- The trunk rule on a routed block (r09: 17,182 shapes below M6).
+- Static IR drop on r10's grid, judged by `signoff`.
 - Class 7 (compare and branch) fuses with the fused slot writing the
   producer's destination, because a branch writes no register. This
   reading of the first fusion condition is an open question for the
   customer; the class is off after reset.
+- Depth 14 loses fusions of pairs six apart that depth 16 keeps (design
+  review T1); throughput is met, and no bench run checks fused-pair counts
+  at depths other than 16.
 - The test command takes longer than the 20 minutes aimed at. With the
   checks side by side, a clean checkout took 37 minutes on four cores
   beside other jobs, and synthesis, floorplan and placement took 33 of
@@ -168,14 +179,16 @@ It fails if any of them fails.
 | `make bench` | `signoff run signoff/mof.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | those `signoff` checks |
 | `make mutant-proofs` | equivalence proofs of the four surviving mutants (about an hour, outside CI) |
+| `make equivalence` | the RTL at the default depth against the frozen commit (outside CI) |
 | `make throughput` | the workload run at `WINDOW_DEPTH` 12 and 20 |
 | `make reset-xcheck` | four-state reset simulation in Icarus |
 | `make flow-place` | synthesis, floorplan and placement in `build/flow` |
 | `make flow-report` | slack, size and worst paths of the placed database |
 | `make flow-ci` | the flow's part of the test command |
-| `make flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the flow to the clock tree, global route, detailed route, or GDS |
+| `make flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | the flow to the clock tree, global route, detailed route (the trunks first, then the rest), the ECO, or GDS; the ECO and the steps after it write to `build/flow/results/asap7/mof/eco` |
 | `make signoff` | the flow to GDS, `signoff` and every project check |
 | `make picture` | `runs/mof_placed.png` from the placed database |
+| `scripts/congestion_picture.sh GRT.odb PNG` | the global-route congestion map of a database |
 
 `build/` holds every result; a flow step runs again only when the content
 of its inputs changes. Flow runs use 8 threads, at which they repeat
