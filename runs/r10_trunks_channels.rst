@@ -137,11 +137,34 @@ in r09, and the overflowing gcells were again all over the columns:
    [INFO GRT-0018] Total wirelength: 900603 um
    Took 290 seconds: global_route ... -congestion_iterations 60
 
+.. image:: r10_congestion.png
+   :width: 60%
+
+Global-route congestion of r10 (``scripts/congestion_picture.sh`` on
+``5_1_grt.odb``), the database that detailed routing starts from. The
+channels show as breaks in the west column. The rows between y = 50 um and
+140 um carry the most, and the north and south ends are light, because a
+density of 0.70 packs the middle of the core.
+
 Global routing itself took 290 s against r09's two hours. M3 carries 63.9%
 of its derated capacity and M2 50.0% (r09: 70.8% and 54.2%). The heavier
 derating of M2 and M3 east of the pair check, where nine in ten of r09's
 router violations lay, still left overflow over the columns, so the flow
 keeps r09's derating.
+
+Repair on global-route parasitics left setup at -33.5 ps on 26 endpoints,
+all from ``scan_en`` into the ``SE`` pins of ``pclk`` flip-flops. The
+flow's own constraints leave ``scan_en`` free and time it on ``clk``, and
+the bound between the clocks then applies; in both sign-off modes
+``scan_en`` is held by case analysis, so these paths do not exist there.
+Hold repair added 474 buffers and ended at +10.0 ps. The step took 2,645 s
+(r09: about two hours).
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 314 endpoints with setup violations.
+       final |  3 |  828 |  0 |  1 |  1 | +0.0% | -33.490 | ... |  26 | csr.held_wdata\[3\]$_SDFFE_PN0P_/SE
+   [INFO RSZ-0032] Inserted 474 hold buffers.
 
 Trials on r09's databases
 =========================

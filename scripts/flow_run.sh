@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 # targets of one step depend on each other in order.
 unset MAKEFLAGS MFLAGS MAKELEVEL
 root=$(pwd)
-target=${1:?usage: flow_run.sh synth|floorplan|place|place-timing|cts|grt|route|eco|final}
+target=${1:?usage: flow_run.sh synth|floorplan|place|place-timing|cts|grt|trunks|route|eco|final}
 
 work=$root/build/flow
 results=$work/results/asap7/mof/base
@@ -106,6 +106,7 @@ step global_route "$dont_use_common" do-5_1_grt "5_1_grt.odb 5_1_grt.sdc" "$rout
 # routing then holds them.
 step trunks "$dont_use_common" "RUN_SCRIPT=$root/flow/route_trunks.tcl RUN_LOG_NAME_STEM=5_2_trunks run" \
   5_2_trunks.odb "$route_inputs flow/trunks.tcl flow/route_trunks.tcl"
+[ "$target" = trunks ] && exit 0
 step detail_route "$dont_use_common" "RUN_SCRIPT=$root/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route run" \
   5_2_route.odb "$detail_inputs"
 [ "$target" = route ] && exit 0
