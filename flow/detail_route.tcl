@@ -11,9 +11,12 @@ set_propagated_clock [all_clocks]
 hold_trunks [trunk_nets]
 
 # The router runs to its own end, and reports its violations after every
-# iteration.
+# iteration. It takes the pins' access points that global routing left in
+# the database: computed again with the trunks held, those of the trunks'
+# pins would be missing, and writing the result would stop (DRT-0300).
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 1]
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 1 \
+  -no_pin_access]
 detailed_route {*}$route_args
 
 # antenna repair as in the stock step

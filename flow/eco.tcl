@@ -1,4 +1,4 @@
-# Timing and electrical ECO on the routed block
+# Timing and electrical ECO on the routed block: the repair
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
@@ -112,16 +112,6 @@ foreach net [$block getNets] {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets to route again"
 global_route -end_incremental
 
-# The trunks stay where they were routed, as in the routing step.
-hold_trunks $trunks
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-release_trunks
-if {![design_is_routed]} {
-  error "eco: nets left unrouted"
-}
-
-read_routed_parasitics 5_2_eco_after
-report_eco_timing after
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# The router keeps most of its memory until its session ends, so the nets
+# are routed again in a session of their own (flow/eco_route.tcl).
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb

@@ -133,7 +133,11 @@ proc route_trunks_first {} {
   set_routing_layers -signal M6-M7 -clock M6-M7
   global_route -verbose
   set_routing_layers -signal M2-M7 -clock M6-M7
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_trunks_drc.rpt -verbose 1
+
+  # The router takes the access points that global routing's pin access
+  # left in the database. Computed again here, they are missing for the
+  # pins of the nets set aside, and writing the result stops (DRT-0300).
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_trunks_drc.rpt -verbose 1 -no_pin_access
   foreach net $trunks {
     if {[$net getWire] eq "NULL"} {
       error "trunk [$net getName] was not routed"

@@ -224,6 +224,37 @@ detailed routing started a full first iteration and needed 30 GB at a
 fifth of it, at 6 threads, so it was stopped. The slack after routing is
 therefore not known, and on r10 the ECO must run alone on the machine.
 
+Trunks alone (r10)
+==================
+
+The trunk step (``scripts/flow_run.sh trunks``, 1,130 s at 8 threads) set
+73,613 nets aside, routed the 132 trunks globally on M6 and M7 (7,435 um)
+and in detail. The router went from 156 violations to 16, 6 and none in
+four iterations, and put 6,181 of its 6,542 um on M6 and M7 (M2 30 um,
+M3 95 um, M4 179 um, M5 54 um). Its first try stopped after routing with
+``DRT-0300 Preferred access point is not found``: the router computed
+access points again and found none for the pins of the nets set aside.
+With ``-no_pin_access`` it takes the access points that global routing's
+pin access left in the database, and the main routing step does the same.
+
+The rule report on the trunk database (``5_2_trunks.odb``), where only the
+trunks are routed:
+
+.. code-block:: text
+
+   rule 2, clock trunks: 875 clock nets, 132 trunks, 18283 shapes of which 12295 below M6
+     farthest that a shape below M6 reaches beyond a pin of its net, within 0.300 um: 0.300 um
+     trunk shapes below M6 away from the net's pins: 1654
+     clknet_0_buffer.capture_clk: M3 wire (34.380 123.336) (34.398 123.717)
+   rule 3, reserved tracks: 727 on M6, 460 on M7
+     shapes on a reserved track: 0
+
+The trunk shapes below M6 away from the pins fell from 17,182 (r09) to
+1,654. Those left are the router's jogs on M2 to M5 in the stack from a
+pin up to M6, 0.3 um to about 0.6 um long, beside the clock cells' pins:
+the global router's guides for a pin cover its whole gcell (0.57 um) on
+every layer below M6. Rule 2 still fails.
+
 What failed or went unchecked
 =============================
 
@@ -232,4 +263,3 @@ What failed or went unchecked
 - The ECO stage has not run to its end on any database.
 - The macro straps' drop figures (1.27% and 1.22%) come from a trial on
   r09's placement and power with the grid rebuilt, not from ``signoff``.
-- The trunk-only routing of r10's 132 trunks has not run.

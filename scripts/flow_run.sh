@@ -122,14 +122,16 @@ start_eco() {
   cp "$routed/5_2_route.odb" "$routed/5_1_grt.sdc" "$results/"
 }
 before_step=start_eco
-step eco "$dont_use_common" "RUN_SCRIPT=$root/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run" \
-  "5_2_route.odb" "$detail_inputs flow/eco.tcl"
+step eco_repair "$dont_use_common" "RUN_SCRIPT=$root/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run" \
+  5_2_eco.odb "$detail_inputs flow/eco.tcl"
 before_step=
+step eco_route "$dont_use_common" "RUN_SCRIPT=$root/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route run" \
+  5_2_route.odb "$detail_inputs flow/eco.tcl flow/eco_route.tcl"
 [ "$target" = eco ] && exit 0
 
 step final "$dont_use_common" \
   "do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
-  "6_final.odb 6_final.def 6_final.v 6_final.gds" "$detail_inputs flow/eco.tcl flow/final.tcl"
+  "6_final.odb 6_final.def 6_final.v 6_final.gds" "$detail_inputs flow/eco.tcl flow/eco_route.tcl flow/final.tcl"
 [ "$target" = final ] && exit 0
 
 echo "flow: unknown stage $target" >&2
