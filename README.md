@@ -72,7 +72,7 @@ The 48% starting utilization of the frozen RTL gives a die of
 | hold at FF, `func` and `shift` | 0 ps | -18.3 ps, 12 endpoints on decode inputs (r09); the ECO trial repaired them with 11 buffers | `signoff` on r09, 7b6f250 |
 | shift setup | 0 ps | +1.031 ns at SS (was -4.27 ns at `scan_in[6]`) | `signoff --only sdc,constrained,exceptions,slack` on r09 with the constraints of 1542c9e |
 | static IR drop | at most 2% | VDD 4.23%, VSS 3.26% (r09); new grid in a trial on r09's placement: 1.27%, 1.22% | `signoff` on r09, 7b6f250; trial, 1542c9e |
-| rule report | clean | padding and reserved tracks clean; 17,182 clock trunk shapes below M6 | `scripts/rule_report.sh` on r09 |
+| rule report | clean | padding and reserved tracks clean; clock trunk shapes below M6 away from pins: 17,182 (r09), 1,654 with the trunks routed first (r10's trunk database) | `scripts/rule_report.sh` on r09 and on r10's `5_2_trunks.odb`, 957f6c6 |
 | starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r10, d4e3163 |
 | SLVT share | at most 25% | 11.6% of 77,307 instances, routed (r09); 9.5% placed (r10) | `scripts/vt_mix.sh` on r09; floorplan check on r10 |
 
@@ -126,7 +126,9 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   of it, so it was stopped; on r10 it must run alone on the machine.
 - Routed clock tree at SS, TT and FF, and clock pin slew at TT (r09: one
   pin at 102.3 ps against 60 ps).
-- The trunk rule on a routed block (r09: 17,182 shapes below M6).
+- The trunk rule. Routed first on M6 and M7, r10's 132 trunks still leave
+  1,654 shapes below M6 away from their pins, the router's jogs of 0.3 um
+  to about 0.6 um in the stacks down to the clock cells' pins (r09: 17,182).
 - Static IR drop on r10's grid, judged by `signoff`.
 - Class 7 (compare and branch) fuses with the fused slot writing the
   producer's destination, because a branch writes no register. This
