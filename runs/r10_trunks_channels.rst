@@ -255,6 +255,52 @@ pin up to M6, 0.3 um to about 0.6 um long, beside the clock cells' pins:
 the global router's guides for a pin cover its whole gcell (0.57 um) on
 every layer below M6. Rule 2 still fails.
 
+First iteration of detailed routing (trial)
+===========================================
+
+``flow/detail_route.tcl`` was run once on ``5_2_trunks.odb`` with the
+router stopped after its first iteration, in a scratch variant at 8
+threads, to try the step before the full run: the trunks were held, the
+router ran and wrote its result without ``DRT-0300``, and the trunks came
+back with the same 18,283 shapes (rule report on the result: 1,654 trunk
+shapes below M6 away from pins, no shape on a reserved track, padding
+clean).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 38268.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing      243    988      0   2014      0    246      0     72      0     71      0      1
+   Short                0   3364    159   1551     33    324     19    376      1    188      1     11
+   eolKeepOut           0  13185      0   2483      0   1093      0     90      0    219      0      6
+   Total wire length = 751557 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the first iteration
+     - r08
+     - r09
+     - r10
+   * - violations
+     - 41,640
+     - 40,448
+     - 38,268
+   * - wire
+     -
+     - 853.8 mm
+     - 751.6 mm
+   * - time at 8 threads, memory
+     -
+     - 34 min, 26 GB
+     - 28 min, 25 GB
+
+The first iteration is hardly better than r09's, and its mix is the same:
+end-of-line keep-out on M2 (13,185) around the cell pins leads. The global
+routing's lower load on M2 and M3 does not show in it. Whether the later
+iterations converge is what the full run must show; r09's second and third
+iterations brought 40,448 down to 9,205 and 8,441.
+
 What failed or went unchecked
 =============================
 

@@ -122,11 +122,11 @@ included). Records with the details are beside this file.
      - r09_density_and_grt.rst
    * - r10 channels between the macros, trunks first, density 0.70
      - 9679dfb netlist, 1e02f67 to d4e3163 flow
-     - global route; detailed routing next
+     - global route, trunks routed; one trial iteration of detailed routing
      - -5.5 placed; -33.5 at global route (flow-only ``scan_en`` paths)
      - 
      - +10.0 at global route
      - 0 after about ten rip-up iterations
-     - not run
+     - 38,268 router violations after the first iteration (trial)
      - 
      - r10_trunks_channels.rst

@@ -67,7 +67,7 @@ The 48% starting utilization of the frozen RTL gives a die of
 | setup slack at SS after placement | about -55 ps | -5.5 ps, 4 endpoints, after `repair_design` | r10, d4e3163 |
 | clock insertion and skew at SS | at most 350 ps, 80 ps | routed: 373.3 ps, 101.0 ps (r09); tree estimate before routing: 212.1 ps, 47.3 ps (r10) | r09, 7b6f250; r10, d4e3163 |
 | global route overflow | none | none, after about ten rip-up iterations | r10, d4e3163 |
-| detailed route | no violation | 8,441 after three iterations (r09); r10 not routed yet | r09, 7b6f250 |
+| detailed route | no violation | 8,441 after three iterations (r09); 38,268 after a trial first iteration of r10 (r09: 40,448), full run not yet | r09, 7b6f250; r10 trial, 957f6c6 |
 | setup at SS, `func` | 0 ps | -123.6 ps, 299 endpoints (r09); the ECO stage reached +0.006 ps on r09 on estimated parasitics before its routing was stopped | `signoff` on r09, 7b6f250; ECO trial, 1e02f67 |
 | hold at FF, `func` and `shift` | 0 ps | -18.3 ps, 12 endpoints on decode inputs (r09); the ECO trial repaired them with 11 buffers | `signoff` on r09, 7b6f250 |
 | shift setup | 0 ps | +1.031 ns at SS (was -4.27 ns at `scan_in[6]`) | `signoff --only sdc,constrained,exceptions,slack` on r09 with the constraints of 1542c9e |
@@ -115,6 +115,9 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
 ### Open
 
 - Detailed routing of r10, with the trunks held, to the router's own end.
+  A trial first iteration left 38,268 violations (r09: 40,448), mostly
+  end-of-line keep-out on M2 around cell pins, so the lower load of global
+  routing barely shows there; the later iterations decide.
   r09's router stopped after three iterations with 8,441 violations, nine
   in ten of them in the merge and window logic east of x = 60 um, where M3
   and M4 carried about two thirds of their tracks. LVS shorts, DRC beyond a
