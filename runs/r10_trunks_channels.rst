@@ -8,7 +8,8 @@ Run
 The frozen netlist (RTL commit 9679dfb; the refill change of commit
 c939e0e leaves depth 16 equivalent) with the flow of commits 1e02f67 to
 d4e3163, at 8 threads, through placement, the clock tree and global
-routing. Detailed routing is left for a session of its own. Several trials
+routing, and the trunk step of commit 957f6c6. Detailed routing to its end
+is left for a session of its own. Several trials
 on r09's databases, listed under Trials, decided the changes.
 
 Changes against r09

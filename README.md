@@ -31,9 +31,10 @@ routing, IR drop, DRC, LVS, slack, clocks, electrical and sdc failed
 (`runs/r09_density_and_grt.rst`, `runs/signoff.csv`). Each failing item is
 a row of `signoff/pending`.
 
-Run r10 (flow of commits 1e02f67 to d4e3163) carries the fixes of r09's
-misses through placement, the clock tree and global routing
-(`runs/r10_trunks_channels.rst`): the macros of a column stand 2 um apart,
+Run r10 (flow of commits 1e02f67 to 957f6c6) carries the fixes of r09's
+misses through placement, the clock tree, global routing and the routing
+of the clock trunks (`runs/r10_trunks_channels.rst`, with the congestion
+map `runs/r10_congestion.png`): the macros of a column stand 2 um apart,
 so M2 and M4 cross the columns where r09's global routing overflowed; the
 tree has no dummy loads, so only the 132 nets above the leaves are trunks;
 the trunks are routed first on M6 and M7 and held while the rest is
