@@ -142,9 +142,9 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   review T1); throughput is met, and no bench run checks fused-pair counts
   at depths other than 16.
 - The test command takes longer than the 20 minutes aimed at. With the
-  checks side by side, `.ci/run` on a clean clone of commit 6240cb3 took
-  2,017 s (34 minutes) beside a routing run, and earlier 37 minutes on four
-  cores; synthesis, floorplan and placement take most of it. ABC's mapping
+  checks side by side, `.ci/run` on a clean clone of commit 4da9d94 took
+  1,910 s (32 minutes) beside a routing run (6240cb3: 2,017 s), and
+  earlier 37 minutes on four cores; synthesis, floorplan and placement take most of it. ABC's mapping
   runs on one core and timing-driven global placement keeps under two of
   its threads busy.
 
