@@ -300,7 +300,12 @@ The first iteration is hardly better than r09's, and its mix is the same:
 end-of-line keep-out on M2 (13,185) around the cell pins leads. The global
 routing's lower load on M2 and M3 does not show in it. Whether the later
 iterations converge is what the full run must show; r09's second and third
-iterations brought 40,448 down to 9,205 and 8,441.
+iterations brought 40,448 down to 9,205 and 8,441. The full run of the
+step (``scripts/flow_run.sh route``), started at the end of the session,
+repeated the 38,268 of the first iteration exactly and left 10,550 after
+its second (r09: 9,205) before the session ended and stopped it, so the
+channels and the lower global-route load have not reduced the router's
+violations so far.
 
 What failed or went unchecked
 =============================

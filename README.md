@@ -118,7 +118,9 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
 - Detailed routing of r10, with the trunks held, to the router's own end.
   A trial first iteration left 38,268 violations (r09: 40,448), mostly
   end-of-line keep-out on M2 around cell pins, so the lower load of global
-  routing barely shows there; the later iterations decide.
+  routing barely shows there. The full run left 10,550 after its second
+  iteration (r09: 9,205) before the session ended; the later iterations
+  decide.
   r09's router stopped after three iterations with 8,441 violations, nine
   in ten of them in the merge and window logic east of x = 60 um, where M3
   and M4 carried about two thirds of their tracks. LVS shorts, DRC beyond a
