@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/mof.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 
-.PHONY: all test ci picture function-checks bench mutants mutant-proofs coverage throughput reset-xcheck equivalence signoff
+.PHONY: all test ci picture function-checks bench mutants mutant-proofs coverage throughput reset-xcheck equivalence signoff views
 
 all: test
 
@@ -48,6 +48,10 @@ include flow/flow.mk
 # the whole sign-off: flow to GDS, signoff and the project's own checks
 signoff:
 	scripts/make_signoff.sh
+
+# hand-off views of the final layout: GDS, LEF, Liberty, netlist, SPEF, SDC
+views:
+	scripts/handoff_views.sh build/flow/results/asap7/mof/eco build/views
 
 # placement picture for the records
 picture: flow-place

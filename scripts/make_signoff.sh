@@ -29,6 +29,7 @@ if ! scripts/flow_run.sh final 2>&1 | tee build/make-signoff/flow.log; then
 fi
 
 run signoff signoff run signoff/mof.toml --out build/signoff
+run views scripts/handoff_views.sh $final build/views
 run scan_shift scripts/scan_shift.sh $final/6_final.v $reports/scan_chains.tsv
 run reset_xcheck scripts/reset_xcheck.sh
 run clock_tree scripts/clock_tree_report.sh $final/6_final.odb

@@ -1,0 +1,298 @@
+=======================
+mof: integration notes
+=======================
+
+``mof`` is hardened once and placed in each of the 96 cores, between decode
+on its west edge and rename on its east edge. It is one flat block with its
+own clock tree, power grid up to M9 and scan chains. The chip sees it
+through the views below, and otherwise only needs to drive its clocks,
+resets and test controls, feed its supply pins and respect the port budgets.
+The behaviour at the ports is specified in "mof: ports, registers and
+behaviour", and the floorplan and clocking in "mof: implementation plan".
+
+The block is not signed off yet. Until it is, the views are written from the
+best routed database, and the README names that run and its open items.
+
+Views
+=====
+
+The views are named after the block. ``make views`` writes them to
+``build/views`` from the final database of the flow (the ECO variant). It
+therefore runs after ``make signoff``, which also writes them right after
+the ``signoff`` run. For another database, run ``scripts/handoff_views.sh
+FINAL_DIR OUT_DIR`` on the folder that holds its ``6_final.odb``,
+``6_final.v`` and ``6_final.gds``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents
+   * - ``mof.gds``
+     - The final layout, top cell ``mof``, as streamed by the flow.
+   * - ``mof.lef``
+     - Abstract: outline, signal and supply pins and obstructions (see
+       Routing over the block).
+   * - ``mof.v``
+     - The final netlist, scan chains and clock tree included.
+   * - ``mof.sdc``
+     - Mission-mode constraints as read on the final layout at the slow
+       corner, written out so that they stand alone.
+   * - ``mof_ss.lib``, ``mof_tt.lib``, ``mof_ff.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C).
+   * - ``mof_ss.spef``, ``mof_tt.spef``, ``mof_ff.spef``
+     - Parasitics of the final layout for each corner.
+
+Each timing model is written by ``write_timing_model`` in an OpenROAD
+session of its own, with only that corner's Liberty loaded and parasitics
+extracted for that corner. With several corners loaded, the fast model would
+carry the slow corner's clock-to-output and hide hold misses at the top. The
+models are written from the constraints without ``set_driving_cell``,
+because the tool counts the clock port's driver into every arc. They carry
+no port delays, loads or on-chip variation derates, which the top applies
+itself. Paths through the macros rest on the kit's typical-only macro view
+at all three corners, and those arcs are estimates. The supply ports are
+written as the supply pins ``VDD`` and ``VSS`` at the corner's voltage.
+
+ASAP7 has one set of extraction rules, so the three parasitic files hold the
+same RC. They differ from each other only in the session that wrote them.
+
+The port delays in ``mof.sdc`` refer, by ``-reference_pin``, to the clock
+pin of the register nearest the mean clock arrival inside the block, as
+chosen on the final layout at SS. They therefore serve timing of the block
+alone, or flat timing with ``mof.v``. A top that reads the Liberty models
+does not read them. Only mission mode is written. The scan shift constraints
+stay in the project.
+
+The script fails when a view is missing or empty, when OpenROAD cannot read
+a model back, and when the abstract, the three models and the top module of
+the netlist do not have exactly the same signal pins with the same
+directions, or the abstract and the models lack the supply pins.
+
+Outline and pins
+================
+
+The die is 117.901 um wide and 186.242 um tall (21,958.1 um2), with the core
+2 um inside it, as derived in "mof: implementation plan", section Floorplan.
+Pins sit on the die edge, 0.4 um deep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Edge
+     - Layer
+     - Pins, in order
+   * - west
+     - M6
+     - ``dec_valid[k]`` followed by ``dec_uop[92k]`` to ``dec_uop[92k+91]``
+       for lanes 0 to 7 from south to north, then ``dec_ready`` at the north
+       end (745 pins)
+   * - east
+     - M6
+     - ``ren_valid[k]`` followed by ``ren_uop[120k]`` to
+       ``ren_uop[120k+119]`` for slots 0 to 7 from south to north, then
+       ``ren_credit[0]`` to ``ren_credit[3]`` (972 pins)
+   * - south, west half
+     - M5
+     - ``scan_in[c]`` and ``scan_out[c]`` for chains 0 to 7, ``scan_en``,
+       ``test_mode``, ``flush_valid``, ``rst_n``
+   * - south, middle
+     - M5
+     - ``clk``, on the M5 track nearest the middle of the core
+   * - south, east half
+     - M5
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr``, then ``apb_pwdata[i]`` and ``apb_prdata[i]`` in turn
+       from bit 0, then ``apb_pready`` and ``apb_pslverr``
+
+The pins of an edge are spread evenly along it, and the side pins use only
+M6 tracks that are not reserved. Decode lane k and rename slot k sit at
+about the same height on opposite edges (in run r09, ``dec_valid[7]`` at y =
+160.6 um and ``ren_valid[7]`` at 160.1 um). In the core, decode should stand
+west of the block and rename east of it. The south edge faces the branch
+unit, the APB fabric and the clock and test distribution.
+
+Routing over the block
+======================
+
+The block routes its signals on M1 to M7. One track in four on M6
+(horizontal) and on M7 (vertical) is left free of block metal for the chip's
+own nets across the core. Both layers have a pitch of 0.064 um, with the
+first track 0.016 um from the die origin. Counting the tracks of a layer
+from the origin, each track whose index leaves 3 when divided by 4 is
+reserved. The first reserved M6 track is therefore at y = 0.208 um, and the
+next ones follow at intervals of 0.256 um. The outline gives 727 reserved
+tracks on M6 and 460 on M7.
+
+OpenROAD's ``write_abstract_lef -bloat_occupied_layers`` closes each layer
+that the block uses with one rectangle over the whole block, M6 and M7
+included, so its abstract hides the reserved tracks. The script therefore
+writes M6 and M7 again. Each track that is not reserved is closed by a strip
+of wire width (0.032 um) along the whole block, a strip stops where a pin
+lies on its track, and any block metal outside the strips is added as drawn.
+A chip wire of minimum width on a reserved track then keeps the minimum
+spacing to the strips on both sides, which is also its spacing to the
+block's real wires there. M1 to M5, M8 and M9 stay closed by one rectangle
+each. The M5 obstruction also covers the south pins, as in OpenROAD's
+abstracts.
+
+Power
+=====
+
+The block's supply pins are ``VDD`` and ``VSS`` on M9, vertical straps 1.6
+um wide at a pitch of 6.4 um for each net, the two nets alternating at 3.2
+um. In run r09 each net had 18 straps, from y = 2.151 um to 184.149 um,
+starting with ``VSS`` at x = 2.252 um. M8 carries horizontal straps of the
+same size inside the block, and M1 and M2 rails and stacked vias reach the
+cells and the macros' M4 supply pins, as described in "mof: implementation
+plan", section Power.
+
+The abstract's M9 obstruction covers the straps too. The chip's grid must
+therefore join the block on the M9 pins themselves, with vias from the pad
+layer above or with straps laid exactly on them, and must run no other M8 or
+M9 wiring over the block.
+
+The block's static drop budget is 2% of the supply on each rail, from the M9
+pins to the cells and macros, with the macros taken at 1.2 mW each. In the
+chip this drop adds to the drop of the chip's grid from the bumps to the M9
+pins, and the chip's grid may take only what its total budget leaves after
+the block's 2%. Measured on the block alone, run r09 gave 4.23% on ``VDD``
+and 3.26% on ``VSS``, and the grid with macro straps gave 1.27% and 1.22% in
+a trial on r09's placement that ``signoff`` has not yet judged.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Port
+     - At the boundary
+   * - ``clk``
+     - Core clock, 1.111 ns (900 MHz). Reaches the flip-flops and both
+       clock pins of each macro through the block's tree.
+   * - ``pclk``
+     - APB clock, 10 ns, asynchronous to ``clk``. The crossings are
+       synchronized inside.
+   * - ``rst_n``
+     - Core-domain reset, active low, asserted asynchronously and
+       synchronized inside into both clock domains.
+   * - ``presetn``
+     - APB-domain reset, handled in the same way.
+
+A reset must be held for at least 40 ns (four ``pclk`` periods) with both
+clocks running, as specified in "mof: ports, registers and behaviour",
+section Resets, which also states what a reset of one domain alone does.
+``dec_ready`` is low while the core reset is seen, and decode transfers
+nothing into a block in reset. Inside the block each reset is bounded by one
+``clk`` period from the port to its synchronizers and carries no hold check,
+and the top can distribute it without regard to either clock.
+
+In scan shift the tester drives ``clk`` and ``pclk`` in phase from one 10 ns
+clock, and the two are then timed as synchronous.
+
+Port timing
+===========
+
+The port budgets are the specification's. The delays count from the mean
+clock arrival at the block's registers, with a ``BUFx2_ASAP7_75t_R`` driving
+each input and 5 fF on each output. An input delay is the time after the
+clock edge at which the top delivers the signal to the pin, and an output
+delay is the time that the top keeps for itself after the pin, up to the
+next edge at its capturing register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 25 25
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``dec_valid``, ``dec_uop``
+     - ``clk``
+     - 445 ps, 0
+     -
+   * - ``dec_ready``
+     - ``clk``
+     -
+     - 500 ps, 0
+   * - ``ren_valid``, ``ren_uop``
+     - ``clk``
+     -
+     - 500 ps, 0
+   * - ``ren_credit``
+     - ``clk``
+     - 445 ps, 0
+     -
+   * - ``flush_valid``
+     - ``clk``
+     - 610 ps, 0
+     -
+   * - APB inputs
+     - ``pclk``
+     - 5 ns, 0
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     -
+     - 5 ns, 0
+   * - ``scan_in``, ``scan_out``
+     - clock of the chain's flip-flop at the port
+     - half its period, 0
+     - half its period, 0
+
+For example, a decode register in the core that is clocked together with the
+block's registers has 445 ps for its clock-to-output and the wire to the
+west edge, and the rename register has 500 ps from the east edge, setup
+included. Each input lands on a register and each output comes from one, and
+no path runs through the block from port to port. ``scan_en`` and
+``test_mode`` must be held at 0 in mission mode.
+
+Clock latency and hold
+======================
+
+The block's tree must keep its insertion delay at most 350 ps and its skew
+at most 80 ps at every corner. The routed tree of run r09 reached 373.3 ps
+of insertion and 101.0 ps of skew at SS, and is not yet within those limits.
+The timing models carry the block's latency on ``clk`` as minimum and
+maximum clock tree paths, and the arcs count from the ``clk`` pin. The top's
+tree must allow for that latency and clock the block's ``clk`` pin that much
+earlier than the decode and rename registers in the core, so that the port
+budgets above hold as they were set.
+
+Each input has a minimum delay of 0. The block is therefore repaired for
+hold against a signal that changes at the mean clock arrival of its
+registers. The flow repairs hold with a margin of 10 ps, because ``signoff``
+reads hold a few picoseconds apart from the flow. The routed block of run
+r09 still missed hold by 18.3 ps at FF on 12 decode inputs, and the ECO
+stage is there to repair it. The top must not change a block input before
+the block's clock arrival, and it checks its side of each port against the
+FF model.
+
+Test
+====
+
+Eight scan chains run from ``scan_in[c]`` to ``scan_out[c]``. They are
+stitched by location after placement, within 5% of each other in length
+(1,165 or 1,164 flip-flops each in run r09). The ``pclk`` flip-flops lead
+one chain and hand over to its ``clk`` part through a lockup latch. The scan
+flip-flops have an inverting output only, so every stage of a chain inverts.
+The flow writes the order of each chain to its scan chain report.
+
+In shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 10 ns in
+phase, and each port is timed at half that period each way. ``test_mode``
+opens all clock gates, as specified in "mof: ports, registers and
+behaviour", section Test mode. In mission mode both are 0.
+
+What is not checked
+===================
+
+No chip-level placement, route or grid has read the abstract yet, so
+access to the pins under the M5 obstruction and the joining of the M9
+straps are untried. The views carry the block's state of the run they were
+written from, misses included.

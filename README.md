@@ -178,11 +178,12 @@ of its 8 threads busy. Their scripts and thread count stay as they are,
 because the netlist and the placement repeat exactly only with them.
 
 `make signoff` rebuilds the block to GDS (every step whose inputs changed),
-runs the whole `signoff` and then the project's own checks: the scan shift
-simulation, the four-state reset simulation, the clock tree report
-(insertion and skew at SS, TT and FF), the rule report of the three added
-rules, the Vt mix and utilization, and the throughput at depths 12 and 20.
-It fails if any of them fails.
+runs the whole `signoff`, writes the hand-off views for chip integration
+and then runs the project's own checks: the scan shift simulation, the
+four-state reset simulation, the clock tree report (insertion and skew at
+SS, TT and FF), the rule report of the three added rules, the Vt mix and
+utilization, and the throughput at depths 12 and 20. It fails if any of
+them fails.
 
 | Command | What it does |
 |---|---|
@@ -197,6 +198,7 @@ It fails if any of them fails.
 | `make flow-ci` | the flow's part of the test command |
 | `make flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | the flow to the clock tree, global route, detailed route (the trunks first, then the rest), the ECO, or GDS; the ECO and the steps after it write to `build/flow/results/asap7/mof/eco` |
 | `make signoff` | the flow to GDS, `signoff` and every project check |
+| `make views` | the hand-off views of the final database in `build/views`: GDS, LEF, netlist, SDC, and Liberty and SPEF at SS, TT and FF |
 | `make picture` | `runs/mof_placed.png` from the placed database |
 | `scripts/congestion_picture.sh GRT.odb PNG` | the global-route congestion map of a database |
 
@@ -208,7 +210,7 @@ exactly.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification of the ports and registers, implementation plan, design review |
+| `doc/` | specification of the ports and registers, implementation plan, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | cycle-level reference model |
 | `tb/` | testbench and the models of the macro and clock-gate cells |
