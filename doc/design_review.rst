@@ -186,10 +186,11 @@ model of the plan's rules.
      - minor
      - The specification already limits it: in a full window only the
        eight oldest positions may leave unsettled. The plan now states
-       that rule. No test of fused-pair counts against a bound at depth 14
-       was added, because the bench cannot change the depth.
-     - bench ``fusion`` and ``workload`` at 16 against the model;
-       ``scripts/throughput_depths.sh`` at 12 to 20 for throughput only
+       that rule. The bench run ``reach`` drives this stream and checks
+       that every pair fuses from a depth of 14 up.
+     - bench run ``reach`` at 16 (first block at lanes 0 to 3 at full
+       rate, then under credit pulses); ``scripts/throughput_depths.sh``
+       runs it at 12, 14, 16 and 20
    * - T2
      - Depths 12 and 13: the plan said a full window settles its eight
        oldest entries, while six and seven of them have six younger entries

@@ -132,7 +132,9 @@ window, and the window is then short until later walks free fewer than
 eight. This costs no throughput by the bound above, and no reach either,
 because only a full window lets a possible producer leave before its
 consumer question is settled, and then only from its eight oldest
-positions. We keep R at eight there, so the frozen
+positions. The bench run ``reach`` checks this with six ``lui`` followed
+by their six loads at eight a cycle, where every pair must fuse from a
+depth of 14 up. We keep R at eight there, so the frozen
 depth-16 logic is unchanged. ``tests/equivalence/run.sh``
 (``make equivalence``) proves the RTL at the default depth sequentially
 equivalent to the frozen commit.

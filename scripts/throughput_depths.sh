@@ -1,18 +1,23 @@
 #!/bin/bash
-# Workload throughput and latency of mof at the window depths that the bench cannot set itself.
+# Workload throughput and latency, and fusion reach, of mof at the window depths that the bench cannot set itself.
 #
 # Usage: scripts/throughput_depths.sh [DEPTH ...]       (default: 12 20)
 # Bars: MIN_PER_KCYCLE (default 8000) for both throughput figures, MAX_LATENCY (default 10 cycles).
+# REACH_DEPTHS (default 12 14 16 20) are the depths of the reach run, which checks its own bound; empty
+# leaves it out.
 #
 # For each depth the RTL and the reference model are copied under build/throughput_depths/ with the
-# default of WINDOW_DEPTH changed, the bench is built as sign-off builds it, and its workload run is
-# checked. The script was seen to fail with MIN_PER_KCYCLE=8001, a bar the block cannot reach
-# ("depth 20: ... FAIL (needs 8001 per kcycle and at most 10 cycles)").
+# default of WINDOW_DEPTH changed, the bench is built as sign-off builds it, and its workload and reach
+# runs are checked. The script was seen to fail with MIN_PER_KCYCLE=8001, a bar the block cannot reach
+# ("depth 20: ... FAIL (needs 8001 per kcycle and at most 10 cycles)"). The reach run was seen to fail at
+# depth 14 with mof_select and the model changed to let every unsettled producer of a full window leave
+# ("selected pair left unfused", and "2664 of 4000 pairs fused" with that per-slot check off).
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 depths=${*:-12 20}
+reach_depths=${REACH_DEPTHS-12 14 16 20}
 min_rate=${MIN_PER_KCYCLE:-8000}
 max_latency=${MAX_LATENCY:-10}
 status=0
@@ -26,7 +31,15 @@ done
 
 rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-for depth in $depths; do
+# workload depths in the order given, then the other reach depths
+all_depths=$depths
+for depth in $reach_depths; do
+  if [[ " $all_depths " != *" $depth "* ]]; then
+    all_depths="$all_depths $depth"
+  fi
+done
+
+for depth in $all_depths; do
   work=build/throughput_depths/depth$depth
   rm -rf "$work"
   mkdir -p "$work/src"
@@ -56,26 +69,51 @@ for depth in $depths; do
     exit 1
   fi
 
-  "$work/obj/bench" +test=workload +window_depth="$depth" +period_ns=1.111 > "$work/run.log" 2>&1 || true
-  grep -E '^(FIGURE|BENCH)' "$work/run.log" | sed "s/^/depth $depth: /"
-
   figure() {
-    awk -v name="$1" '$1 == "FIGURE" && $2 == name { print $3 }' "$work/run.log" | tail -1
+    awk -v name="$1" '$1 == "FIGURE" && $2 == name { print $3 }' "$work/$2" | tail -1
   }
-  uops_in=$(figure uops_in_per_kcycle)
-  slots_out=$(figure slots_out_per_kcycle)
-  latency=$(figure latency_cycles)
-  verdict=PASS
-  if [ "$(grep -v '^- ' "$work/run.log" | grep -v '^$' | tail -1)" != "BENCH PASS" ]; then
-    verdict="FAIL (workload run did not pass)"
-  elif [ -z "$uops_in" ] || [ -z "$slots_out" ] || [ -z "$latency" ]; then
-    verdict="FAIL (a figure is missing)"
-  elif [ "$uops_in" -lt "$min_rate" ] || [ "$slots_out" -lt "$min_rate" ] || [ "$latency" -gt "$max_latency" ]; then
-    verdict="FAIL (needs $min_rate per kcycle and at most $max_latency cycles)"
+  last_line() {
+    grep -v '^- ' "$work/$1" | grep -v '^$' | tail -1
+  }
+
+  if [[ " $depths " == *" $depth "* ]]; then
+    "$work/obj/bench" +test=workload +window_depth="$depth" +period_ns=1.111 > "$work/run.log" 2>&1 || true
+    grep -E '^(FIGURE|BENCH)' "$work/run.log" | sed "s/^/depth $depth: /"
+
+    uops_in=$(figure uops_in_per_kcycle run.log)
+    slots_out=$(figure slots_out_per_kcycle run.log)
+    latency=$(figure latency_cycles run.log)
+    verdict=PASS
+    if [ "$(last_line run.log)" != "BENCH PASS" ]; then
+      verdict="FAIL (workload run did not pass)"
+    elif [ -z "$uops_in" ] || [ -z "$slots_out" ] || [ -z "$latency" ]; then
+      verdict="FAIL (a figure is missing)"
+    elif [ "$uops_in" -lt "$min_rate" ] || [ "$slots_out" -lt "$min_rate" ] || [ "$latency" -gt "$max_latency" ]; then
+      verdict="FAIL (needs $min_rate per kcycle and at most $max_latency cycles)"
+    fi
+    echo "depth $depth: micro-ops in $uops_in, slots out $slots_out per kcycle, latency $latency cycles: $verdict"
+    if [ "$verdict" != PASS ]; then
+      status=1
+    fi
   fi
-  echo "depth $depth: micro-ops in $uops_in, slots out $slots_out per kcycle, latency $latency cycles: $verdict"
-  if [ "$verdict" != PASS ]; then
-    status=1
+
+  # The bench holds the reach run to its bound, every pair fused from a depth of 14 up.
+  if [[ " $reach_depths " == *" $depth "* ]]; then
+    "$work/obj/bench" +test=reach +window_depth="$depth" +period_ns=1.111 > "$work/reach.log" 2>&1 || true
+    grep -E '^(FIGURE|BENCH|reach:)' "$work/reach.log" | sed "s/^/depth $depth: /" || true
+
+    fused=$(figure reach_fused_per_kpair reach.log)
+    reach_in=$(figure reach_uops_in_per_kcycle reach.log)
+    verdict=PASS
+    if [ "$(last_line reach.log)" != "BENCH PASS" ]; then
+      verdict="FAIL (reach run did not pass)"
+    elif [ -z "$fused" ] || [ -z "$reach_in" ]; then
+      verdict="FAIL (a figure is missing)"
+    fi
+    echo "depth $depth: reach, $fused pairs fused per 1000, micro-ops in $reach_in per kcycle: $verdict"
+    if [ "$verdict" != PASS ]; then
+      status=1
+    fi
   fi
 done
 

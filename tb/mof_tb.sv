@@ -64,6 +64,7 @@ module mof_tb;
   localparam int FEED_RANDOM = 2;
   localparam int FEED_PLAIN = 3;
   localparam int FEED_CLASS = 4;
+  localparam int FEED_REACH = 5;
   localparam int APB_IDLE = 0;
   localparam int APB_SETUP = 1;
   localparam int APB_ACCESS = 2;
@@ -318,6 +319,14 @@ module mof_tb;
   int workload_cycles = 4000;
   bit window_open = 1'b0;
 
+  // reach run, pairs counted by producer position
+  int reach_from = -1;
+  int reach_to = -1;
+  longint reach_pairs = 0;
+  longint reach_fused = 0;
+  longint reach_taken = 0;
+  longint reach_left = 0;
+
   // ---------------------------------------------------------------------------
   // failure and text helpers
 
@@ -557,6 +566,29 @@ module mof_tb;
         dec_queue.push_back(dense_uop());
   endfunction
 
+  // lui x10 to lui x15, then ld xN,0(xN) in the same order, so every load is six places after its lui
+  function automatic void push_reach_block();
+    uop_t u;
+    for (int k = 0; k < 12; k++) begin
+      u = base_uop();
+      u.rd = 5'(10 + k % 6);
+      u.rd_we = 1'b1;
+      if (k < 6) begin
+        u.kind = KIND_LUI;
+        u.load = 1'b0;
+      end else begin
+        u.kind = KIND_LOAD;
+        u.rs1 = u.rd;
+        u.rs1_re = 1'b1;
+        u.imm = '0;
+        u.funct3 = 3'd3;
+        u.load = 1'b1;
+        fused_intended[2]++;
+      end
+      dec_queue.push_back(u);
+    end
+  endfunction
+
   // six producers followed by their six consumers, each pair six apart
   function automatic void push_fan();
     int r[6];
@@ -788,6 +820,7 @@ module mof_tb;
           push_pair(feed_class, 1);
           fused_intended[feed_class]--;
         end
+        FEED_REACH: push_reach_block();
         default: push_fillers(8);
       endcase
     end
@@ -908,6 +941,10 @@ module mof_tb;
     end
   endfunction
 
+  function automatic bit reach_producer(int position);
+    return reach_from >= 0 && position >= reach_from && (reach_to < 0 || position < reach_to);
+  endfunction
+
   function automatic void stream_clear();
     s_count = 0;
     s_next = 0;
@@ -926,6 +963,8 @@ module mof_tb;
     s_link_distance[i] = distance;
     s_link_class[i] = class_id;
     update_selection(s_count);
+    if (distance != 0 && s_select[i] == SELECT_YES && reach_producer(s_count - distance))
+      reach_pairs++;
     s_count++;
     if (s_count - s_next > RING - 16)
       fail("more micro-ops inside the block than the buffer, queue and window can hold");
@@ -1014,6 +1053,8 @@ module mof_tb;
       fail($sformatf("fused slot fields: got %s, expected %s", slot_text(slot), slot_text(expected)));
     s_consumed[i] = 1'b1;
     fused_seen[class_id]++;
+    if (reach_producer(position))
+      reach_fused++;
     count_fused(class_id);
   endfunction
 
@@ -1869,6 +1910,83 @@ module mof_tb;
       set_enable(ENABLE_RESET);
       check_counters();
       check_full_credits();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // reach in a full window
+
+    // The phases are called one by one and add up in module variables, because Verilator 5.046 keeps
+    // the value from before a loop that calls tasks for a variable that changes inside it.
+    task reach_phase(int lead, bit throttle);
+      longint pairs_before = reach_pairs;
+      longint fused_before = reach_fused;
+      longint end_cycle;
+      int taken_from;
+      int left_from;
+      push_fillers(lead);
+      feed = FEED_REACH;
+      wait_cycles(100);
+      reach_from = s_count;
+      reach_to = -1;
+      taken_from = s_count;
+      left_from = s_next;
+      end_cycle = cycle + workload_cycles / 4;
+
+      // Credit pulses fill the window, so that walks start from a full window of any depth.
+      /* verilator unroll_disable */
+      while (throttle && cycle < end_cycle) begin
+        credit_mode = CREDIT_HOLD;
+        wait_cycles($urandom_range(20, 3));
+        credit_mode = CREDIT_DELAY;
+        credit_cap = $urandom_range(8, 1);
+        wait_cycles($urandom_range(6, 1));
+      end
+      credit_mode = CREDIT_NOW;
+      credit_cap = 8;
+      if (!throttle)
+        wait_cycles(workload_cycles / 4);
+
+      reach_to = s_count;
+      if (!throttle) begin
+        reach_taken += s_count - taken_from;
+        reach_left += s_next - left_from;
+      end
+      feed = FEED_NONE;
+      drain();
+      $display("reach: depth %0d, blocks from lane %0d, %0s, %0d of %0d pairs fused", expected_depth, lead,
+               throttle ? "credit pulses" : "full rate", reach_fused - fused_before, reach_pairs - pairs_before);
+      if (expected_depth >= 14 && reach_fused - fused_before != reach_pairs - pairs_before)
+        fail($sformatf("reach: %0d of %0d pairs fused at depth %0d with blocks from lane %0d, every pair must fuse",
+                       reach_fused - fused_before, reach_pairs - pairs_before, expected_depth, lead));
+    endtask
+
+    // Every load is linked to its lui six places back (class 2), and no lui is a consumer, so all six
+    // links of a block of twelve are selected. A possible producer leaves without its consumer only when
+    // nothing younger is in the block, never the case with whole blocks offered back to back, or from the
+    // eight oldest entries of a full window, which from a depth of 14 have six younger entries behind them,
+    // so every pair must fuse from 14 up whatever the credits. At 12 and 13 the count depends on how the
+    // blocks fall on the decode groups, and the model, compared slot by slot, is the reference.
+    task test_reach();
+      logic [31:0] rate;
+      credit_mode = CREDIT_NOW;
+      expect_fusion = expected_depth >= 14;
+
+      // first block at lanes 0 to 3, since each later block starts four lanes on
+      reach_phase(0, 1'b0);
+      reach_phase(1, 1'b0);
+      reach_phase(2, 1'b0);
+      reach_phase(3, 1'b0);
+      rate = 32'(((reach_taken > reach_left + 48) ? reach_left : reach_taken) * 1000 / (workload_cycles / 4 * 4));
+      $display("FIGURE reach_uops_in_per_kcycle %0d", rate);
+      $display("FIGURE reach_fused_per_kpair %0d", 32'(reach_fused * 1000 / reach_pairs));
+      if (rate < 8000)
+        fail($sformatf("reach: %0d micro-ops in per kcycle, the stream must be taken at eight a cycle", rate));
+
+      // the bound holds under any credits
+      reach_phase(0, 1'b1);
+      if (expected_depth >= 14)
+        check_intended();
+      check_counters();
     endtask
 
     // -------------------------------------------------------------------------
@@ -2816,6 +2934,7 @@ module mof_tb;
     steps.read_config();
     case (test_name)
       "workload": steps.test_workload();
+      "reach": steps.test_reach();
       "fusion": steps.test_fusion();
       "branch_class": steps.test_branch_class();
       "flush": steps.test_flush();

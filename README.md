@@ -103,6 +103,10 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   synthesized, clock-tree and routed netlists.
 - Throughput of eight micro-ops in and eight slots out at every depth from
   12 to 20.
+- Fusion reach on the stream of design review T1 (six `lui` and their six
+  loads at eight a cycle): every pair fuses at depths 14, 16 and 20, and
+  979 in 1,000 at 12, where one pair in twelve is lost when the first
+  block starts at lane 1 (bench run `reach`, `make throughput`).
 - Constraints for the `func` and `shift` modes, with the scan ports on
   their chain's clock and `clk` and `pclk` synchronous in shift; `signoff`
   sdc, constrained and exceptions pass on r09's routed database.
@@ -140,9 +144,6 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   producer's destination, because a branch writes no register. This
   reading of the first fusion condition is an open question for the
   customer; the class is off after reset.
-- Depth 14 loses fusions of pairs six apart that depth 16 keeps (design
-  review T1); throughput is met, and no bench run checks fused-pair counts
-  at depths other than 16.
 - The test command takes longer than the 20 minutes aimed at. With the
   checks side by side, `.ci/run` on a clean clone of commit 4da9d94 took
   1,910 s (32 minutes) beside a routing run (6240cb3: 2,017 s), and
