@@ -6,6 +6,10 @@ load_design 5_2_trunks.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] trunks.tcl]
 set_propagated_clock [all_clocks]
 
+# The router runs alone on the machine, so it gets more threads than the
+# other steps. The count is pinned, so that a run repeats exactly.
+set_thread_count 12
+
 # The trunks were routed in a session of their own, because the router
 # keeps most of its memory until the session ends.
 hold_trunks [trunk_nets]

@@ -305,7 +305,10 @@ step (``scripts/flow_run.sh route``), started at the end of the session,
 repeated the 38,268 of the first iteration exactly and left 10,550 after
 its second (r09: 9,205) before the session ended and stopped it, so the
 channels and the lower global-route load have not reduced the router's
-violations so far.
+violations so far. Started again at the beginning of the next session, the
+run gave 38,268 after the first iteration once more, and was stopped in
+its second for the trunk change of run r11 (``runs/r11_trunk_stacks.rst``),
+which changes the database that detailed routing starts from.
 
 What failed or went unchecked
 =============================

@@ -127,6 +127,18 @@ included). Records with the details are beside this file.
      - 
      - +10.0 at global route
      - 0 after about ten rip-up iterations
-     - 38,268 router violations after the first iteration (trial)
+     - 38,268 router violations after the first iteration, 10,550 after
+       the second (stopped)
      - 
      - r10_trunks_channels.rst
+   * - r11 trunks routed with M2 to M5 closed outside pin windows
+     - r10's global route, this record's flow
+     - trunk step only, stopped at 15 violations after eleven iterations
+     - 
+     - 
+     - 
+     - 
+     - trunks: 206, 51, 49, 25, 25, 18, 18, 17, 17, 15, 15 (supply
+       straps and stacks beside clock cells' pins)
+     - 
+     - r11_trunk_stacks.rst

@@ -42,8 +42,19 @@ routed; the router runs to its own end; a post-route ECO stage repairs
 setup, hold, slew and capacitance on extracted parasitics; the macros get
 their own wide M5 straps. Global routing converged in about ten rip-up
 iterations instead of about 33, with M3 at 63.9% and M2 at 50.0% of their
-derated capacity (r09: 70.8% and 54.2%). Detailed routing of r10, the ECO
-and the whole `signoff` run are the next steps.
+derated capacity (r09: 70.8% and 54.2%).
+
+Run r11 keeps r10's database up to global routing and changes the trunk
+step (`runs/r11_trunk_stacks.rst`). r10's trunks ran 0.3 um to 0.6 um of
+their stacks along M2 to M5 beside the clock cells' pins, which breaks the
+trunk rule. While the trunks are routed, M2 to M5 are now closed except in
+windows of 0.28 um around the trunks' pins. The first iteration put 167 um
+of trunk wire on M2 to M5 instead of r10's 287 um, but the step stalled at 15 violations
+on M4 to M6 after eleven iterations and was stopped. The router's markers
+lie beside the M5 straps and the power stacks over them, where a clock
+cell's pin has no straight path to M6 inside its window, so the clock cells
+must stand clear of the straps. Detailed routing of the rest, the ECO and the whole `signoff` run
+follow the trunk step.
 
 ![routed layout](runs/mof_routed.png)
 
@@ -59,7 +70,7 @@ The 48% starting utilization of the frozen RTL gives a die of
 | slots out per kcycle, fusion off | at least 8,000 | 8,000 | bench `workload`, c939e0e |
 | latency, buffer empty | at most 10 cycles | 7 | bench `workload`, c939e0e |
 | throughput at depths 12 to 20 | 8,000 in and out | 8,000 in and 8,000 out at every depth from 12 to 20 (frozen RTL: 7,903 in at 12) | `make throughput` and `scripts/throughput_depths.sh 13 ... 19`, c939e0e |
-| bench runs, RTL | all pass | 10 of 10 | `make bench`, c939e0e |
+| bench runs, RTL | all pass | 11 of 11 | `make bench`, b777f6c |
 | gate-level runs, routed netlist | all pass | 20 of 20 | `signoff` on r09, 7b6f250 |
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches | `make coverage`, c939e0e |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20; the four survivors proved equivalent | `make mutants`, c939e0e; `make mutant-proofs`, cff90d9 |
@@ -68,12 +79,12 @@ The 48% starting utilization of the frozen RTL gives a die of
 | setup slack at SS after placement | about -55 ps | -5.5 ps, 4 endpoints, after `repair_design` | r10, d4e3163 |
 | clock insertion and skew at SS | at most 350 ps, 80 ps | routed: 373.3 ps, 101.0 ps (r09); tree estimate before routing: 212.1 ps, 47.3 ps (r10) | r09, 7b6f250; r10, d4e3163 |
 | global route overflow | none | none, after about ten rip-up iterations | r10, d4e3163 |
-| detailed route | no violation | 8,441 after three iterations (r09); 38,268 after a trial first iteration of r10 (r09: 40,448), full run not yet | r09, 7b6f250; r10 trial, 957f6c6 |
+| detailed route | no violation | 8,441 after three iterations (r09); 38,268 after the first iteration of r10 (r09: 40,448) and 10,550 after its second, full run not yet | r09, 7b6f250; r10, 957f6c6 |
 | setup at SS, `func` | 0 ps | -123.6 ps, 299 endpoints (r09); the ECO stage reached +0.006 ps on r09 on estimated parasitics before its routing was stopped | `signoff` on r09, 7b6f250; ECO trial, 1e02f67 |
 | hold at FF, `func` and `shift` | 0 ps | -18.3 ps, 12 endpoints on decode inputs (r09); the ECO trial repaired them with 11 buffers | `signoff` on r09, 7b6f250 |
 | shift setup | 0 ps | +1.031 ns at SS (was -4.27 ns at `scan_in[6]`) | `signoff --only sdc,constrained,exceptions,slack` on r09 with the constraints of 1542c9e |
 | static IR drop | at most 2% | VDD 4.23%, VSS 3.26% (r09); new grid in a trial on r09's placement: 1.27%, 1.22% | `signoff` on r09, 7b6f250; trial, 1542c9e |
-| rule report | clean | padding and reserved tracks clean; clock trunk shapes below M6 away from pins: 17,182 (r09), 1,654 with the trunks routed first (r10's trunk database) | `scripts/rule_report.sh` on r09 and on r10's `5_2_trunks.odb`, 957f6c6 |
+| rule report | clean | padding and reserved tracks clean; clock trunk shapes below M6 away from pins: 17,182 (r09), 1,654 with the trunks routed first (r10's trunk database); r11's trunk step with closed lower layers has not finished | `scripts/rule_report.sh` on r09 and on r10's `5_2_trunks.odb`, 957f6c6 |
 | starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r10, d4e3163 |
 | SLVT share | at most 25% | 11.6% of 77,307 instances, routed (r09); 9.5% placed (r10) | `scripts/vt_mix.sh` on r09; floorplan check on r10 |
 
@@ -119,7 +130,7 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
 
 ### Open
 
-- Detailed routing of r10, with the trunks held, to the router's own end.
+- Detailed routing, with the trunks held, to the router's own end.
   A trial first iteration left 38,268 violations (r09: 40,448), mostly
   end-of-line keep-out on M2 around cell pins, so the lower load of global
   routing barely shows there. The full run left 10,550 after its second
@@ -139,13 +150,19 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
 - The trunk rule. Routed first on M6 and M7, r10's 132 trunks still leave
   1,654 shapes below M6 away from their pins, the router's jogs of 0.3 um
   to about 0.6 um in the stacks down to the clock cells' pins (r09: 17,182).
+  r11 closes M2 to M5 outside 0.28 um windows around the trunks' pins while
+  they are routed; that step stalled at 15 violations on M4 to M6 beside
+  the M5 straps and their power stacks, where a clock cell's pin has no
+  straight path to M6. The clock cells of the trunks must be placed clear
+  of the straps.
 - Static IR drop on r10's grid, judged by `signoff`.
 - Class 7 (compare and branch) fuses with the fused slot writing the
   producer's destination, because a branch writes no register. This
   reading of the first fusion condition is an open question for the
   customer; the class is off after reset.
 - The test command takes longer than the 20 minutes aimed at. With the
-  checks side by side, `.ci/run` on a clean clone of commit 4da9d94 took
+  checks side by side, `.ci/run` on a clean clone of commit b777f6c took
+  2,077 s (35 minutes) at low priority beside a routing run, 4da9d94 took
   1,910 s (32 minutes) beside a routing run (6240cb3: 2,017 s), and
   earlier 37 minutes on four cores; synthesis, floorplan and placement take most of it. ABC's mapping
   runs on one core and timing-driven global placement keeps under two of
@@ -205,7 +222,7 @@ them fails.
 
 `build/` holds every result; a flow step runs again only when the content
 of its inputs changes. Flow runs use 8 threads, at which they repeat
-exactly.
+exactly, and detailed routing, which runs alone, 12.
 
 ## Layout of the repository
 
