@@ -118,101 +118,6 @@ proc bring_nets_back {aside} {
   }
 }
 
-# Routing obstructions on the given layers over the whole die, apart from
-# windows around the nets' pin shapes grown by reach (um). The area outside
-# the windows is cut into horizontal bands, and a gap that runs on from the
-# band below is extended, not started again.
-proc block_away_from_pins {nets layer_names reach} {
-  set block [ord::get_db_block]
-  set grow [expr {round($reach * [$block getDbUnitsPerMicron])}]
-  set die [$block getDieArea]
-  set windows {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      foreach geometry [$iterm getGeometries] {
-        set rect [lindex $geometry 1]
-        lappend windows [list [expr {[$rect xMin] - $grow}] [expr {[$rect yMin] - $grow}] \
-          [expr {[$rect xMax] + $grow}] [expr {[$rect yMax] + $grow}]]
-      }
-    }
-    foreach port [$net getBTerms] {
-      foreach pin [$port getBPins] {
-        foreach box [$pin getBoxes] {
-          lappend windows [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
-            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
-        }
-      }
-    }
-  }
-
-  # bands between the windows' edges
-  set edges [list [$die yMin] [$die yMax]]
-  foreach window $windows {
-    lappend edges [lindex $window 1] [lindex $window 3]
-  }
-  set edges [lsort -integer -unique $edges]
-  set windows [lsort -integer -index 1 $windows]
-  set next 0
-  set active {}
-  set open [dict create]
-  set boxes {}
-  for {set index 0} {$index + 1 < [llength $edges]} {incr index} {
-    set bottom [lindex $edges $index]
-    set top [lindex $edges [expr {$index + 1}]]
-    while {$next < [llength $windows] && [lindex $windows $next 1] <= $bottom} {
-      lappend active [lindex $windows $next]
-      incr next
-    }
-    set still {}
-    foreach window $active {
-      if {[lindex $window 3] > $bottom} {
-        lappend still $window
-      }
-    }
-    set active $still
-
-    # gaps between the active windows
-    set gaps [dict create]
-    set reach_x [$die xMin]
-    foreach window [lsort -integer -index 0 $active] {
-      lassign $window x0 y0 x1 y1
-      if {$x0 > $reach_x} {
-        dict set gaps "$reach_x [expr {min($x0, [$die xMax])}]" 1
-      }
-      set reach_x [expr {max($reach_x, $x1)}]
-    }
-    if {$reach_x < [$die xMax]} {
-      dict set gaps "$reach_x [$die xMax]" 1
-    }
-
-    dict for {gap start} $open {
-      if {![dict exists $gaps $gap]} {
-        lappend boxes [list [lindex $gap 0] $start [lindex $gap 1] $bottom]
-        dict unset open $gap
-      }
-    }
-    dict for {gap flag} $gaps {
-      if {![dict exists $open $gap]} {
-        dict set open $gap $bottom
-      }
-    }
-  }
-  dict for {gap start} $open {
-    lappend boxes [list [lindex $gap 0] $start [lindex $gap 1] [$die yMax]]
-  }
-
-  set obstructions {}
-  foreach layer_name $layer_names {
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
-    }
-  }
-  puts "trunk pin windows: [llength $windows], obstructions on [join $layer_names {, }]: [llength $boxes] each"
-  return $obstructions
-}
-
 # The trunks are routed alone, global and detailed, on M6 and M7 with via
 # stacks down to their pins.
 proc route_trunks_first {} {
@@ -229,11 +134,6 @@ proc route_trunks_first {} {
   global_route -verbose
   set_routing_layers -signal M2-M7 -clock M6-M7
 
-  # Left to itself the router runs part of a trunk on M2 to M5 inside the
-  # pin's gcell, as cheap as the same run on M6. Below M6 it may now route
-  # only near the trunks' pins, so each stack stays over its pin.
-  set obstructions [block_away_from_pins $trunks {M2 M3 M4 M5} 0.28]
-
   # The router takes the access points that global routing's pin access
   # left in the database. Computed again here, they are missing for the
   # pins of the nets set aside, and writing the result stops (DRT-0300).
@@ -242,9 +142,6 @@ proc route_trunks_first {} {
     if {[$net getWire] eq "NULL"} {
       error "trunk [$net getName] was not routed"
     }
-  }
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
   }
 
   bring_nets_back $aside

@@ -6,10 +6,11 @@ Run
 ===
 
 r10's placement, clock tree and global routing (flow of commits 1e02f67 to
-957f6c6, unchanged) with the trunk step of this record's commit: the clock
-trunks are routed alone again, now with the layers below M6 closed except
-near the trunks' pins. Detailed routing of the rest is set to 12 threads,
-because it runs alone on the machine; it has not started yet.
+957f6c6, unchanged), and trials of the trunk step on that database: the
+clock trunks routed alone again, with the layers below M6 closed near the
+trunks' pins. The first two ran in the flow (commit 49e3ff6), the others in
+scratch copies at 12 threads. Detailed routing of the rest is set to 12
+threads, because it runs alone on the machine; it has not started on r11.
 
 Cause
 =====
@@ -35,14 +36,15 @@ power straps are not the cause: 195 of the 1,003 trunk pins have an M5
 strap within 0.28 um, and every one of them still has a free M5 position
 for a stack inside that distance, 0.072 um from the straps.
 
-Fix
-===
+First fix
+=========
 
-While the trunks are routed, ``flow/trunks.tcl`` closes M2 to M5 with
-routing obstructions everywhere except in windows around the trunks' pin
-shapes, grown by 0.28 um (3,926 windows, 3,660 obstructions a layer). The
-obstructions are taken out again before the database is written, so the
-other nets see only the held trunks. The rule report allows 0.3 um.
+While the trunks are routed, M2 to M5 were closed with routing
+obstructions everywhere except in windows around the trunks' pin shapes,
+grown by 0.28 um (3,926 windows, 3,660 obstructions a layer; commit
+49e3ff6). The obstructions were taken out again before the database was
+written, so the other nets would see only the held trunks. The rule
+report allows 0.3 um.
 
 First try
 =========
@@ -143,19 +145,90 @@ its window: the stack must step aside by more than 0.28 um, which is what
 r10's router did with its jogs. So the cause is the place of the clock
 cells against the grid, not the router.
 
-Next step
-=========
+Third try: clock cells clear of the straps
+==========================================
 
-Keep the clock buffers and clock gates of the trunks clear of the M5 straps
-when the tree is placed, so that each pin has a straight stack to a free M6
-track, and then route the trunks in their windows again. Detailed routing
-of the rest waits for a trunk step without violations.
+In a scratch copy of the trunk step, the 190 clock cells of the trunks
+whose pins lay within 0.3 um of an M5 strap were moved clear of it and
+legalized with placement blockages beside the straps and every other cell
+held (total displacement 188.6 um, at most 3.5 um), and the pins' access
+points were computed again. The trunks then routed in four iterations
+(109, 17, 6, 0) and 13 minutes, against the stall above.
+
+The rule report on that database still found 1,597 trunk shapes below M6
+away from their pins. Two things let them through. The windows of all
+trunks were open to every trunk, and a clock buffer's input and output pins
+lie on two trunks a fraction of a micrometre apart, so a stack could run
+over to the other pin's window. And the router does not keep out of a
+block obstruction: a fourth try routed the trunks of even and odd depth in
+turn, each in the windows of its own pins, and still left 1,664, among
+them a 16 um M4 run of ``clknet_0_clk`` straight through an obstruction,
+with no violation reported. It reports spacing to an obstruction's edge,
+as in the lists above, but not a wire across it.
+
+Fifth try: a fence of special wiring
+====================================
+
+The fourth try again, with the lower layers closed by the wiring of a
+special net outside the windows instead of obstructions. The router
+counted 59,438 violations by 30% of its first iteration, 20 minutes in,
+against the fence where it overlaps the supply rails, straps and vias, and
+was stopped.
+
+Sixth try: the layer range
+==========================
+
+The third try again without obstructions, and with the routing layers set
+to M6 and M7 for detailed routing as well (the router reads them from
+``set_routing_layers``; its own ``-bottom_routing_layer`` option is gone,
+DRT-0509). The first iteration gave exactly the third try's 109 violations
+and the same wire on M2 to M5 (12, 67, 135 and 60 um), so the range does
+not hold a net inside its pins' gcells either. It was stopped there.
+
+Where this leaves the trunk step
+================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Trunk step
+     - Trunk shapes below M6 away from pins
+   * - r10 (trunks first, no fence)
+     - 156, 16, 6, 0
+     - 1,654
+   * - 1, 2: obstructions outside windows
+     - stalled at 15
+     - not measured
+   * - 3: and clock cells clear of the straps
+     - 109, 17, 6, 0
+     - 1,597
+   * - 4: and even and odd depths in turn
+     - 59, 7, 3, 0 (even depths)
+     - 1,664
+   * - 5: fence of special wiring
+     - 59,438 by 30% of the first iteration, stopped
+     - not measured
+   * - 6: clock cells clear, layer range M6 to M7
+     - 109 after the first iteration, stopped
+     - not measured
+
+None of the router's own means keeps a trunk's stack straight over its
+pin, because inside a pin's gcell it treats every layer alike, and it does
+not keep out of an obstruction. The flow therefore goes back to r10's trunk
+step, which finishes without violations. Rule 2 still fails with r10's
+1,654 shapes. Moving the clock cells clear of the straps is needed for any
+straight stack and made the windows converge, so it is kept for the next
+attempt, which must build each stack itself, for example by laying the
+vias from the pin to the nearest free M6 track as the trunk's own wiring
+before the router joins the stacks on M6 and M7.
 
 What failed or went unchecked
 =============================
 
-- Neither trunk step finished, so there is no r11 trunk database and no
-  rule report on one.
+- Every try ran in a scratch copy of the trunk step on r10's global-route
+  database; none of them is in the flow. The clock cells were moved after
+  global routing there, so timing with them moved was not measured.
 - Detailed routing of the rest, the ECO, the final database and the whole
   ``signoff`` run have not run on r11.
 - The second try's setting (``setEffectiveWidth``) had no effect and was

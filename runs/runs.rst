@@ -131,14 +131,16 @@ included). Records with the details are beside this file.
        the second (stopped)
      - 
      - r10_trunks_channels.rst
-   * - r11 trunks routed with M2 to M5 closed outside pin windows
-     - r10's global route, this record's flow
-     - trunk step only, stopped at 15 violations after eleven iterations
+   * - r11 trunk step trials: M2 to M5 closed outside pin windows, clock
+       cells clear of the straps, depths in turn, fence, layer range
+     - r10's global route; 49e3ff6 and scratch copies
+     - trunk step only
      - 
      - 
      - 
      - 
-     - trunks: 206, 51, 49, 25, 25, 18, 18, 17, 17, 15, 15 (supply
-       straps and stacks beside clock cells' pins)
+     - trunks: stalled at 15 with the cells beside the straps; 0 after
+       four iterations with them clear, but 1,597 to 1,664 trunk shapes
+       below M6 away from pins
      - 
      - r11_trunk_stacks.rst

@@ -44,17 +44,17 @@ their own wide M5 straps. Global routing converged in about ten rip-up
 iterations instead of about 33, with M3 at 63.9% and M2 at 50.0% of their
 derated capacity (r09: 70.8% and 54.2%).
 
-Run r11 keeps r10's database up to global routing and changes the trunk
-step (`runs/r11_trunk_stacks.rst`). r10's trunks ran 0.3 um to 0.6 um of
-their stacks along M2 to M5 beside the clock cells' pins, which breaks the
-trunk rule. While the trunks are routed, M2 to M5 are now closed except in
-windows of 0.28 um around the trunks' pins. The first iteration put 167 um
-of trunk wire on M2 to M5 instead of r10's 287 um, but the step stalled at 15 violations
-on M4 to M6 after eleven iterations and was stopped. The router's markers
-lie beside the M5 straps and the power stacks over them, where a clock
-cell's pin has no straight path to M6 inside its window, so the clock cells
-must stand clear of the straps. Detailed routing of the rest, the ECO and the whole `signoff` run
-follow the trunk step.
+Run r11 tried six ways to keep the trunks' stacks straight over their
+pins on r10's global-route database (`runs/r11_trunk_stacks.rst`). r10's
+trunks run 0.3 um to 0.6 um of their stacks along M2 to M5 beside the clock
+cells' pins, which breaks the trunk rule. Closing M2 to M5 outside windows
+around the pins stalled the trunk step until the clock cells were moved
+clear of the M5 straps, and then it converged, but the router runs wires
+straight through routing obstructions and treats every layer of a pin's
+gcell alike, so 1,597 to 1,664 shapes stayed; a fence of special wiring and
+the layer range M6 to M7 failed too. The flow keeps r10's trunk step, and
+the next attempt lays each stack itself. Detailed routing of the rest, the
+ECO and the whole `signoff` run are the next steps.
 
 ![routed layout](runs/mof_routed.png)
 
@@ -84,7 +84,7 @@ The 48% starting utilization of the frozen RTL gives a die of
 | hold at FF, `func` and `shift` | 0 ps | -18.3 ps, 12 endpoints on decode inputs (r09); the ECO trial repaired them with 11 buffers | `signoff` on r09, 7b6f250 |
 | shift setup | 0 ps | +1.031 ns at SS (was -4.27 ns at `scan_in[6]`) | `signoff --only sdc,constrained,exceptions,slack` on r09 with the constraints of 1542c9e |
 | static IR drop | at most 2% | VDD 4.23%, VSS 3.26% (r09); new grid in a trial on r09's placement: 1.27%, 1.22% | `signoff` on r09, 7b6f250; trial, 1542c9e |
-| rule report | clean | padding and reserved tracks clean; clock trunk shapes below M6 away from pins: 17,182 (r09), 1,654 with the trunks routed first (r10's trunk database); r11's trunk step with closed lower layers has not finished | `scripts/rule_report.sh` on r09 and on r10's `5_2_trunks.odb`, 957f6c6 |
+| rule report | clean | padding and reserved tracks clean; clock trunk shapes below M6 away from pins: 17,182 (r09), 1,654 with the trunks routed first (r10's trunk database); six trunk-step trials of r11 left 1,597 to 1,664 or stalled | `scripts/rule_report.sh` on r09 and on r10's `5_2_trunks.odb`, 957f6c6 |
 | starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r10, d4e3163 |
 | SLVT share | at most 25% | 11.6% of 77,307 instances, routed (r09); 9.5% placed (r10) | `scripts/vt_mix.sh` on r09; floorplan check on r10 |
 
@@ -150,11 +150,10 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
 - The trunk rule. Routed first on M6 and M7, r10's 132 trunks still leave
   1,654 shapes below M6 away from their pins, the router's jogs of 0.3 um
   to about 0.6 um in the stacks down to the clock cells' pins (r09: 17,182).
-  r11 closes M2 to M5 outside 0.28 um windows around the trunks' pins while
-  they are routed; that step stalled at 15 violations on M4 to M6 beside
-  the M5 straps and their power stacks, where a clock cell's pin has no
-  straight path to M6. The clock cells of the trunks must be placed clear
-  of the straps.
+  r11's trials showed that the router keeps no trunk inside windows
+  around its pins, neither with obstructions nor with the layer range, and
+  that the clock cells must stand clear of the M5 straps for a straight
+  stack; the stacks must be laid by script.
 - Static IR drop on r10's grid, judged by `signoff`.
 - Class 7 (compare and branch) fuses with the fused slot writing the
   producer's destination, because a branch writes no register. This
