@@ -308,7 +308,11 @@ channels and the lower global-route load have not reduced the router's
 violations so far. Started again at the beginning of the next session, the
 run gave 38,268 after the first iteration once more, and was stopped in
 its second for the trunk change of run r11 (``runs/r11_trunk_stacks.rst``),
-which changes the database that detailed routing starts from.
+which changes the database that detailed routing starts from. With the
+trunk step back to r10's (commit ace066b), the step was started once more
+at 12 threads: 38,268 after the first iteration again, in 25.7 minutes and
+26 GB at its peak (28 minutes at 8 threads), so the result does not depend
+on the thread count.
 
 What failed or went unchecked
 =============================
