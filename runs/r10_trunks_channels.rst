@@ -312,7 +312,31 @@ which changes the database that detailed routing starts from. With the
 trunk step back to r10's (commit ace066b), the step was started once more
 at 12 threads: 38,268 after the first iteration again, in 25.7 minutes and
 26 GB at its peak (28 minutes at 8 threads), so the result does not depend
-on the thread count.
+on the thread count. Its second iteration left 10,550 again, in 36
+minutes. The router's marker list after it (``5_route_drc.rpt-1.rpt``)
+has r09's pattern: end-of-line keep-out on M2 (3,582) leads, then spacing
+and end-of-line rules on M3 and M4, and 83% of the markers lie east of
+x = 60 um, in the merge and window logic, between y = 40 and 140 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - 0-60
+     - 60-70
+     - 70-80
+     - 80-90
+     - 90-100
+     - 100-110
+     - 110-118
+   * - markers after the second iteration
+     - 1,780
+     - 1,472
+     - 1,566
+     - 1,881
+     - 2,225
+     - 1,575
+     - 51
 
 What failed or went unchecked
 =============================
