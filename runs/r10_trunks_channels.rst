@@ -338,6 +338,15 @@ x = 60 um, in the merge and window logic, between y = 40 and 140 um.
      - 1,575
      - 51
 
+Neither cell density nor pin count explains the split. Read from r10's
+global-route database in 10 um columns, the standard cells cover 48% to
+64% of each column from x = 50 um to 110 um, and 50% to 55% from 10 um to
+30 um beside the macros, with about 43,000 pins a column on both sides.
+The west columns, with as many pins, hold about 400 markers each and the
+east ones 1,500 to 2,200, so the next place to look is the wiring demand of
+the crossbar and the selection logic on M2 and M3 in the east, by region
+in the global route.
+
 What failed or went unchecked
 =============================
 
