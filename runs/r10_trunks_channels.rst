@@ -338,20 +338,78 @@ x = 60 um, in the merge and window logic, between y = 40 and 140 um.
      - 1,575
      - 51
 
-Neither cell density nor pin count explains the split. Read from r10's
+The run then went on to the router's own end, with no violation left
+after its ninth iteration, in 96 minutes at 12 threads and 28.4 GB at its
+peak (``flow: detail_route took 5753 s`` with loading and writing), and no
+antenna violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 535.
+   [INFO DRT-0199]   Number of violations = 22.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   trunks released: 132
+   [INFO ANT-0002] Found 0 net violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Violations, r10 (12 threads, commit ace066b)
+     - 38,268
+     - 10,550
+     - 9,133
+     - 535
+     - 22
+     - 2
+     - 1
+     - 1
+     - 0
+   * - Violations, r09 (stopped by the flow)
+     - 40,448
+     - 9,205
+     - 8,441
+     -
+     -
+     -
+     -
+     -
+     -
+
+So r09's routing was stopped one iteration before the drop: the fourth
+iteration, the first with the router's own rip-up schedule past r09's
+limit, took the count from 9,133 to 535. The rule report on the routed
+database (``5_2_route.odb``) gives padding clean, no shape on a reserved
+track among 55,510 signal shapes on M6 and M7, and the trunks' 1,654
+shapes below M6 away from their pins, unchanged from the trunk step.
+
+The markers of the second iteration were read for where they lie before
+the end was known. Neither cell density nor pin count explains the split. Read from r10's
 global-route database in 10 um columns, the standard cells cover 48% to
 64% of each column from x = 50 um to 110 um, and 50% to 55% from 10 um to
 30 um beside the macros, with about 43,000 pins a column on both sides.
 The west columns, with as many pins, hold about 400 markers each and the
-east ones 1,500 to 2,200, so the next place to look is the wiring demand of
-the crossbar and the selection logic on M2 and M3 in the east, by region
-in the global route.
+east ones 1,500 to 2,200, which points at the wiring demand of the crossbar
+and the selection logic on M2 and M3 in the east; the router cleared it in
+its later iterations.
 
 What failed or went unchecked
 =============================
 
-- Detailed routing of r10 has not run; the rule report, the routed clock
-  tree, routed timing, IR drop, DRC and LVS of r10 are not measured.
+- Detailed routing of r10 ran to its end without violations (above); the
+  routed timing, IR drop, DRC and LVS of r10 are not measured, and the ECO
+  and the final database had not finished when this was written.
 - The ECO stage has not run to its end on any database.
 - The macro straps' drop figures (1.27% and 1.22%) come from a trial on
   r09's placement and power with the grid rebuilt, not from ``signoff``.

@@ -121,14 +121,14 @@ included). Records with the details are beside this file.
      - 10,497
      - r09_density_and_grt.rst
    * - r10 channels between the macros, trunks first, density 0.70
-     - 9679dfb netlist, 1e02f67 to d4e3163 flow
-     - global route, trunks routed; one trial iteration of detailed routing
+     - 9679dfb netlist, 1e02f67 to d4e3163 flow; routed with ace066b
+     - detailed route to the router's own end
      - -5.5 placed; -33.5 at global route (flow-only ``scan_en`` paths)
      - 
      - +10.0 at global route
      - 0 after about ten rip-up iterations
-     - 38,268 router violations after the first iteration, 10,550 after
-       the second (stopped)
+     - 0 router violations after nine iterations (38,268, 10,550, 9,133,
+       535, 22, 2, 1, 1, 0)
      - 
      - r10_trunks_channels.rst
    * - r11 trunk step trials: M2 to M5 closed outside pin windows, clock

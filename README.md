@@ -53,8 +53,10 @@ clear of the M5 straps, and then it converged, but the router runs wires
 straight through routing obstructions and treats every layer of a pin's
 gcell alike, so 1,597 to 1,664 shapes stayed; a fence of special wiring and
 the layer range M6 to M7 failed too. The flow keeps r10's trunk step, and
-the next attempt lays each stack itself. Detailed routing of the rest, the
-ECO and the whole `signoff` run are the next steps.
+the next attempt lays each stack itself. With that trunk step r10's
+detailed routing then ran to the router's own end with no violation left
+after nine iterations (commit ace066b). The ECO on the routed database,
+the final database and the whole `signoff` run are the next steps.
 
 ![routed layout](runs/mof_routed.png)
 
@@ -79,12 +81,12 @@ The 48% starting utilization of the frozen RTL gives a die of
 | setup slack at SS after placement | about -55 ps | -5.5 ps, 4 endpoints, after `repair_design` | r10, d4e3163 |
 | clock insertion and skew at SS | at most 350 ps, 80 ps | routed: 373.3 ps, 101.0 ps (r09); tree estimate before routing: 212.1 ps, 47.3 ps (r10) | r09, 7b6f250; r10, d4e3163 |
 | global route overflow | none | none, after about ten rip-up iterations | r10, d4e3163 |
-| detailed route | no violation | 8,441 after three iterations (r09); 38,268 after the first iteration of r10 (r09: 40,448) and 10,550 after its second, full run not yet | r09, 7b6f250; r10, 957f6c6 |
+| detailed route | no violation | none after nine iterations (r10: 38,268, 10,550, 9,133, 535, 22, 2, 1, 1, 0; 96 min at 12 threads); r09 was stopped by the flow after three with 8,441 | r10, ace066b; r09, 7b6f250 |
 | setup at SS, `func` | 0 ps | -123.6 ps, 299 endpoints (r09); the ECO stage reached +0.006 ps on r09 on estimated parasitics before its routing was stopped | `signoff` on r09, 7b6f250; ECO trial, 1e02f67 |
 | hold at FF, `func` and `shift` | 0 ps | -18.3 ps, 12 endpoints on decode inputs (r09); the ECO trial repaired them with 11 buffers | `signoff` on r09, 7b6f250 |
 | shift setup | 0 ps | +1.031 ns at SS (was -4.27 ns at `scan_in[6]`) | `signoff --only sdc,constrained,exceptions,slack` on r09 with the constraints of 1542c9e |
 | static IR drop | at most 2% | VDD 4.23%, VSS 3.26% (r09); new grid in a trial on r09's placement: 1.27%, 1.22% | `signoff` on r09, 7b6f250; trial, 1542c9e |
-| rule report | clean | padding and reserved tracks clean; clock trunk shapes below M6 away from pins: 17,182 (r09), 1,654 with the trunks routed first (r10's trunk database); six trunk-step trials of r11 left 1,597 to 1,664 or stalled | `scripts/rule_report.sh` on r09 and on r10's `5_2_trunks.odb`, 957f6c6 |
+| rule report | clean | padding and reserved tracks clean; clock trunk shapes below M6 away from pins: 17,182 (r09), 1,654 with the trunks routed first (r10's routed database); six trunk-step trials of r11 left 1,597 to 1,664 or stalled | `scripts/rule_report.sh` on r09 and on r10's `5_2_route.odb`, ace066b |
 | starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r10, d4e3163 |
 | SLVT share | at most 25% | 11.6% of 77,307 instances, routed (r09); 9.5% placed (r10) | `scripts/vt_mix.sh` on r09; floorplan check on r10 |
 
@@ -127,19 +129,13 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
 - Eight scan chains stitched by location before the clock tree, with a
   lockup latch between the `pclk` and `clk` flip-flops.
 - Global routing without overflow (r10).
+- Detailed routing to the router's own end with no violation and no
+  antenna violation (r10, nine iterations, 96 minutes at 12 threads). r09's
+  flow had stopped the router one iteration before the count fell from
+  9,133 to 535.
 
 ### Open
 
-- Detailed routing, with the trunks held, to the router's own end.
-  A trial first iteration left 38,268 violations (r09: 40,448), mostly
-  end-of-line keep-out on M2 around cell pins, so the lower load of global
-  routing barely shows there. The full run left 10,550 after its second
-  iteration (r09: 9,205) before the session ended; the later iterations
-  decide.
-  r09's router stopped after three iterations with 8,441 violations, nine
-  in ten of them in the merge and window logic east of x = 60 um, where M3
-  and M4 carried about two thirds of their tracks. LVS shorts, DRC beyond a
-  stock block and the router's own checks follow from it.
 - The ECO stage on r10's routed block and the routed timing: setup at SS,
   hold at FF, slew and capacitance (r09: -123.6 ps, -18.3 ps, 193 slew
   pins, one capacitance pin). In the trial on r09 the ECO's own detailed
