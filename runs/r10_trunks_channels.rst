@@ -394,6 +394,39 @@ database (``5_2_route.odb``) gives padding clean, no shape on a reserved
 track among 55,510 signal shapes on M6 and M7, and the trunks' 1,654
 shapes below M6 away from their pins, unchanged from the trunk step.
 
+On the routed database the clock tree report (``scripts/clock_tree_report.sh``,
+parasitics extracted from the routing) passes at every corner, where r09's
+routed tree failed at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - r09 routed
+   * - SS
+     - 331.4
+     - 69.9
+     - 373.3, 101.0
+   * - TT
+     - 252.0
+     - 57.8
+     - 290.7, 89.2
+   * - FF
+     - 209.6
+     - 52.0
+     - 245.3, 82.1
+
+.. code-block:: text
+
+   SS: insertion 331.4 ps (limit 350), skew 69.9 ps (limit 80)
+   SS: late arrival at the macro clock pins min 311.1 max 331.4 ps
+
+The latest sinks are the macros' clock pins. The ECO's first timing report
+on the extracted routing reads setup -33.7 ps (TNS -1.232 ns) and hold
++1.6 ps in ``func`` before its repair.
+
 The markers of the second iteration were read for where they lie before
 the end was known. Neither cell density nor pin count explains the split. Read from r10's
 global-route database in 10 um columns, the standard cells cover 48% to

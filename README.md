@@ -79,7 +79,7 @@ The 48% starting utilization of the frozen RTL gives a die of
 | scan chains | 8 within 5% | 1,165 or 1,164 flip-flops each, one lockup latch; shift simulation passes on the routed netlist | r09, 7b6f250 |
 | placed instances (no fill, decap, tap or macro) | the measured size; about 50,000 was first estimated | 65,621 (r10), 65,833 (r09); 77,307 cells routed (r09) | r10, d4e3163; r09, 7b6f250 |
 | setup slack at SS after placement | about -55 ps | -5.5 ps, 4 endpoints, after `repair_design` | r10, d4e3163 |
-| clock insertion and skew at SS | at most 350 ps, 80 ps | routed: 373.3 ps, 101.0 ps (r09); tree estimate before routing: 212.1 ps, 47.3 ps (r10) | r09, 7b6f250; r10, d4e3163 |
+| clock insertion and skew at SS | at most 350 ps, 80 ps | routed, before the ECO: 331.4 ps and 69.9 ps at SS, 252.0 and 57.8 at TT, 209.6 and 52.0 at FF (r10); r09 routed: 373.3 ps, 101.0 ps | `scripts/clock_tree_report.sh` on r10's `5_2_route.odb`, ace066b; r09, 7b6f250 |
 | global route overflow | none | none, after about ten rip-up iterations | r10, d4e3163 |
 | detailed route | no violation | none after nine iterations (r10: 38,268, 10,550, 9,133, 535, 22, 2, 1, 1, 0; 96 min at 12 threads); r09 was stopped by the flow after three with 8,441 | r10, ace066b; r09, 7b6f250 |
 | setup at SS, `func` | 0 ps | -123.6 ps, 299 endpoints (r09); the ECO stage reached +0.006 ps on r09 on estimated parasitics before its routing was stopped | `signoff` on r09, 7b6f250; ECO trial, 1e02f67 |
@@ -141,8 +141,10 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   pins, one capacitance pin). In the trial on r09 the ECO's own detailed
   routing restarted the whole first iteration and needed 30 GB by a fifth
   of it, so it was stopped; on r10 it must run alone on the machine.
-- Routed clock tree at SS, TT and FF, and clock pin slew at TT (r09: one
-  pin at 102.3 ps against 60 ps).
+- Routed clock tree on the final database, and clock pin slew at TT (r09:
+  one pin at 102.3 ps against 60 ps). On r10's routed database before the
+  ECO the tree report passes at every corner: insertion 331.4, 252.0 and
+  209.6 ps and skew 69.9, 57.8 and 52.0 ps at SS, TT and FF.
 - The trunk rule. Routed first on M6 and M7, r10's 132 trunks still leave
   1,654 shapes below M6 away from their pins, the router's jogs of 0.3 um
   to about 0.6 um in the stacks down to the clock cells' pins (r09: 17,182).
