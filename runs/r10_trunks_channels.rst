@@ -423,9 +423,40 @@ routed tree failed at SS:
    SS: insertion 331.4 ps (limit 350), skew 69.9 ps (limit 80)
    SS: late arrival at the macro clock pins min 311.1 max 331.4 ps
 
-The latest sinks are the macros' clock pins. The ECO's first timing report
-on the extracted routing reads setup -33.7 ps (TNS -1.232 ns) and hold
-+1.6 ps in ``func`` before its repair.
+The latest sinks are the macros' clock pins.
+
+The ECO stage's repair session (``flow/eco.tcl``, flow variant ``eco``) read
+the extracted routing and repaired it in 531 seconds of ``repair_timing``.
+Its figures after the repair are on the parasitics of the unchanged wires
+and estimates for the 256 nets it tore up; they need the ECO's routing and
+the sign-off run to stand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``func``, flow constraints
+     - Before the ECO (extracted)
+     - After the repair (not routed)
+   * - setup WNS
+     - -33.7 ps, 116 endpoints
+     - +0.191 ps
+   * - setup TNS
+     - -1.232 ns
+     - 0
+   * - hold WNS
+     - +1.6 ps
+     - no violation
+   * - slew, capacitance
+     - 1 pin each
+     - repaired with 2 buffers
+
+.. code-block:: text
+
+   final |       0 |      82 |        0 |      8 |     1 |    +0.0% |    0.191 |    -5096.3 |        0.0 |      0 | window.entry_live\[15\]$_SDFF_PP0_/D
+   eco: 10 cells added, 256 nets to route again
+
+The ECO's routing session (``flow/eco_route.tcl``) started at the end of
+the session and had not finished.
 
 The markers of the second iteration were read for where they lie before
 the end was known. Neither cell density nor pin count explains the split. Read from r10's

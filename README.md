@@ -82,7 +82,7 @@ The 48% starting utilization of the frozen RTL gives a die of
 | clock insertion and skew at SS | at most 350 ps, 80 ps | routed, before the ECO: 331.4 ps and 69.9 ps at SS, 252.0 and 57.8 at TT, 209.6 and 52.0 at FF (r10); r09 routed: 373.3 ps, 101.0 ps | `scripts/clock_tree_report.sh` on r10's `5_2_route.odb`, ace066b; r09, 7b6f250 |
 | global route overflow | none | none, after about ten rip-up iterations | r10, d4e3163 |
 | detailed route | no violation | none after nine iterations (r10: 38,268, 10,550, 9,133, 535, 22, 2, 1, 1, 0; 96 min at 12 threads); r09 was stopped by the flow after three with 8,441 | r10, ace066b; r09, 7b6f250 |
-| setup at SS, `func` | 0 ps | -123.6 ps, 299 endpoints (r09); the ECO stage reached +0.006 ps on r09 on estimated parasitics before its routing was stopped | `signoff` on r09, 7b6f250; ECO trial, 1e02f67 |
+| setup at SS, `func` | 0 ps | r10 routed, extracted, flow constraints: -33.7 ps on 116 endpoints before the ECO, +0.191 ps after its repair (256 nets not yet routed again); r09: -123.6 ps, 299 endpoints by `signoff` | ECO stage on r10, ace066b; `signoff` on r09, 7b6f250 |
 | hold at FF, `func` and `shift` | 0 ps | -18.3 ps, 12 endpoints on decode inputs (r09); the ECO trial repaired them with 11 buffers | `signoff` on r09, 7b6f250 |
 | shift setup | 0 ps | +1.031 ns at SS (was -4.27 ns at `scan_in[6]`) | `signoff --only sdc,constrained,exceptions,slack` on r09 with the constraints of 1542c9e |
 | static IR drop | at most 2% | VDD 4.23%, VSS 3.26% (r09); new grid in a trial on r09's placement: 1.27%, 1.22% | `signoff` on r09, 7b6f250; trial, 1542c9e |
