@@ -24,9 +24,11 @@ frees (commit c939e0e, design review rows T1 and T2). At depth 16 it is
 proved equivalent to the frozen RTL (`make equivalence`), and the flow's
 synthesis of it gives the same database, so the frozen netlist stands.
 
-The last routed block is run r09 (flow of commit 7b6f250): three
-iterations of detailed routing that left 8,441 violations, fill and GDS.
-The whole `signoff` run gave SIGNOFF FAIL on it: 20 checks passed, and
+The last block taken to GDS and through the whole `signoff` run is run
+r09 (flow of commit 7b6f250): three iterations of detailed routing that
+left 8,441 violations, fill and GDS. Run r10 is routed without violations
+(below), and its ECO, GDS and `signoff` run come next. The whole `signoff`
+run gave SIGNOFF FAIL on r09: 20 checks passed, and
 routing, IR drop, DRC, LVS, slack, clocks, electrical and sdc failed
 (`runs/r09_density_and_grt.rst`, `runs/signoff.csv`). Each failing item is
 a row of `signoff/pending`.
