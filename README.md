@@ -138,11 +138,13 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
 
 ### Open
 
-- The ECO stage on r10's routed block and the routed timing: setup at SS,
+- The ECO's routing on r10 and the routed timing after it: setup at SS,
   hold at FF, slew and capacitance (r09: -123.6 ps, -18.3 ps, 193 slew
-  pins, one capacitance pin). In the trial on r09 the ECO's own detailed
-  routing restarted the whole first iteration and needed 30 GB by a fifth
-  of it, so it was stopped; on r10 it must run alone on the machine.
+  pins, one capacitance pin). On r10 the ECO's repair took setup from
+  -33.7 ps to +0.191 ps before its 256 nets are routed again; its routing
+  session must run alone on the machine.
+- Fill, GDS and the whole `signoff` run on r10, with DRC, LVS, routing and
+  antenna checks of the final layout.
 - Routed clock tree on the final database, and clock pin slew at TT (r09:
   one pin at 102.3 ps against 60 ps). On r10's routed database before the
   ECO the tree report passes at every corner: insertion 331.4, 252.0 and
