@@ -455,8 +455,20 @@ the sign-off run to stand:
    final |       0 |      82 |        0 |      8 |     1 |    +0.0% |    0.191 |    -5096.3 |        0.0 |      0 | window.entry_live\[15\]$_SDFF_PP0_/D
    eco: 10 cells added, 256 nets to route again
 
-The ECO's routing session (``flow/eco_route.tcl``) started at the end of
-the session and had not finished.
+The ECO's routing session (``flow/eco_route.tcl``: pin access for every
+cell, the trunks held, ``detailed_route``) did not work as meant. Half way
+through its first iteration, 17.6 minutes in and at 30.7 GB, the router
+counted 1,595,326 violations, where the routed database had none and only
+256 nets had been torn up, so it treats most of the existing wiring as in
+conflict. It was stopped. The likely suspects are the access points that
+``pin_access`` computes again for cells whose pins are already routed, and
+the held trunks beside their own detached wires; neither was checked.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 50% with 1595326 violations.
+       elapsed time = 00:17:37, memory = 30677.70 (MB).
 
 The markers of the second iteration were read for where they lie before
 the end was known. Neither cell density nor pin count explains the split. Read from r10's

@@ -141,8 +141,10 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
 - The ECO's routing on r10 and the routed timing after it: setup at SS,
   hold at FF, slew and capacitance (r09: -123.6 ps, -18.3 ps, 193 slew
   pins, one capacitance pin). On r10 the ECO's repair took setup from
-  -33.7 ps to +0.191 ps before its 256 nets are routed again; its routing
-  session must run alone on the machine.
+  -33.7 ps to +0.191 ps before its 256 nets are routed again. Its routing
+  session counted 1.6 million violations half way through its first
+  iteration, against none in the routed database, and was stopped: it
+  must keep the existing wiring as routed.
 - Fill, GDS and the whole `signoff` run on r10, with DRC, LVS, routing and
   antenna checks of the final layout.
 - Routed clock tree on the final database, and clock pin slew at TT (r09:
