@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/mof.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 
-.PHONY: all test ci picture function-checks bench mutants mutant-proofs coverage throughput reset-xcheck equivalence signoff views
+.PHONY: all test ci picture function-checks bench mutants mutant-proofs coverage throughput reset-xcheck equivalence signoff views handoff pin-order
 
 all: test
 
@@ -50,8 +50,17 @@ signoff:
 	scripts/make_signoff.sh
 
 # hand-off views of the final layout: GDS, LEF, Liberty, netlist, SPEF, SDC
+FLOW_FINAL = build/flow/results/asap7/mof/eco
 views:
-	scripts/handoff_views.sh build/flow/results/asap7/mof/eco build/views
+	scripts/handoff_views.sh $(FLOW_FINAL) build/views
+
+# the views, and the committed pin order checked against the final database
+handoff: views
+	scripts/pin_order.sh --check $(FLOW_FINAL)/6_final.odb handoff/mof_pin_order.csv
+
+# the pin order file written again from the final database of run $(RUN)
+pin-order:
+	scripts/pin_order.sh $(FLOW_FINAL)/6_final.odb handoff/mof_pin_order.csv "the final database of run $(RUN)"
 
 # placement picture for the records
 picture: flow-place

@@ -17,7 +17,8 @@ Views
 =====
 
 The views are named after the block. ``make views`` writes them to
-``build/views`` from the final database of the flow (the ECO variant). It
+``build/views`` from the final database of the flow (the ECO variant), and
+``make handoff`` also checks the pin order file against it. It
 therefore runs after ``make signoff``, which also writes them right after
 the ``signoff`` run. For another database, run ``scripts/handoff_views.sh
 FINAL_DIR OUT_DIR`` on the folder that holds its ``6_final.odb``,
@@ -77,6 +78,14 @@ Outline and pins
 The die is 117.901 um wide and 186.242 um tall (21,958.1 um2), with the core
 2 um inside it, as derived in "mof: implementation plan", section Floorplan.
 Pins sit on the die edge, 0.4 um deep.
+
+The pin order file ``handoff/mof_pin_order.csv`` gives each signal port
+with its edge, its order along the edge, its direction, layer, centre and
+size, for the core's floorplan. It is generated from the final database by
+``scripts/pin_order.sh`` (``make pin-order RUN=name``) and committed with the
+name of the run it came from. ``make handoff`` writes the views and fails
+unless the committed file is what the final database gives. The generator
+also fails where a port lies on another edge than its group below.
 
 .. list-table::
    :header-rows: 1

@@ -231,6 +231,8 @@ them fails.
 | `make flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | the flow to the clock tree, global route, detailed route (the trunks first, then the rest), the ECO, or GDS; the ECO and the steps after it write to `build/flow/results/asap7/mof/eco` |
 | `make signoff` | the flow to GDS, `signoff` and every project check |
 | `make views` | the hand-off views of the final database in `build/views`: GDS, LEF, netlist, SDC, and Liberty and SPEF at SS, TT and FF |
+| `make handoff` | `make views`, and the committed pin order file checked against the final database |
+| `make pin-order RUN=name` | `handoff/mof_pin_order.csv` written again from the final database |
 | `make picture` | `runs/mof_placed.png` from the placed database |
 | `scripts/congestion_picture.sh GRT.odb PNG` | the global-route congestion map of a database |
 
@@ -250,4 +252,5 @@ exactly, and detailed routing, which runs alone, 12.
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks |
 | `scripts/` | flow driver and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
+| `handoff/` | pin order file of the final layout (generated, with its generator `scripts/pin_order.sh`) |
 | `runs/` | run table, run records and the layout picture |
