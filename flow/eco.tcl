@@ -1,7 +1,14 @@
 # Timing and electrical ECO on the routed block: the repair
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# The routing stage's list of variables leaves out HOLD_SLACK_MARGIN, which
+# belongs to the clock-tree stage, so r12's repair ran without it: it found
+# no hold miss at +1.6 ps at the fast corner, and sign-off read +0.8 ps at
+# FF after routing and +0.1 ps after the threshold-voltage swaps. The repair
+# keeps the clock-tree step's margin (flow/cts.mk).
+set hold_margin $::env(HOLD_SLACK_MARGIN)
 erase_non_stage_variables route
+set ::env(HOLD_SLACK_MARGIN) $hold_margin
 load_design 5_2_route.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] trunks.tcl]

@@ -129,9 +129,13 @@ proc swappable {inst} {
 }
 
 set ::swaps {}
+set ::swapped_from [dict create]
 proc swap_faster {inst reason} {
   set faster [faster_master [$inst getMaster]]
   set from [[$inst getMaster] getName]
+  if {![dict exists $::swapped_from [$inst getName]]} {
+    dict set ::swapped_from [$inst getName] $from
+  }
   replace_cell [$inst getName] [$faster getName]
   lappend ::swaps "[$inst getName] $from -> [$faster getName] ($reason)"
 }
@@ -197,7 +201,36 @@ foreach line [split $slew_report "\n"] {
   }
 }
 
-puts "eco fix: [llength $::swaps] threshold-voltage swaps"
+# Hold: a swap makes its cell faster, so the paths through it lose hold
+# slack. Timing of the whole chip read hold inside a block 4 to 6 ps worse
+# than the block alone, so a swapped cell on a hold path below 6 ps goes
+# back to its own flavour. Hold is repaired with a margin of 10 ps in the
+# ECO's repair, before the routing changes the parasitics.
+set hold_floor 6.0
+for {set round 1} {$round <= 20} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_floor]
+  set reverted 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL"} continue
+      set name [[$iterm getInst] getName]
+      if {![dict exists $::swapped_from $name]} continue
+      set own [dict get $::swapped_from $name]
+      lappend ::swaps "$name [[[$iterm getInst] getMaster] getName] -> $own (back: hold, round $round, [format %.1f [get_property $path slack]] ps)"
+      replace_cell $name $own
+      dict unset ::swapped_from $name
+      incr reverted
+    }
+  }
+  puts "eco fix: hold round $round, [llength $paths] endpoints below [format %.1f $hold_floor] ps, $reverted swaps taken back"
+  if {$reverted == 0} {
+    break
+  }
+}
+
+puts "eco fix: [llength $::swaps] threshold-voltage swaps, [dict size $::swapped_from] cells left faster than their own flavour"
 foreach line $::swaps {
   puts "  $line"
 }
