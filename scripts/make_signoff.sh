@@ -30,6 +30,7 @@ fi
 
 run signoff signoff run signoff/mof.toml --out build/signoff
 run views scripts/handoff_views.sh $final build/views
+run pin_order scripts/pin_order.sh --check $final/6_final.odb handoff/mof_pin_order.csv
 run scan_shift scripts/scan_shift.sh $final/6_final.v $reports/scan_chains.tsv
 run reset_xcheck scripts/reset_xcheck.sh
 run clock_tree scripts/clock_tree_report.sh $final/6_final.odb
