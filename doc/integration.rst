@@ -11,7 +11,8 @@ The behaviour at the ports is specified in "mof: ports, registers and
 behaviour", and the floorplan and clocking in "mof: implementation plan".
 
 The block is not signed off yet. Until it is, the views are written from the
-best routed database, and the README names that run and its open items.
+best routed database, at present that of run r12b, and the README names
+its open items.
 
 Views
 =====
@@ -53,9 +54,11 @@ carry the slow corner's clock-to-output and hide hold misses at the top. The
 models are written from the constraints without ``set_driving_cell``,
 because the tool counts the clock port's driver into every arc. They carry
 no port delays, loads or on-chip variation derates, which the top applies
-itself. Paths through the macros rest on the kit's typical-only macro view
-at all three corners, and those arcs are estimates. The supply ports are
-written as the supply pins ``VDD`` and ``VSS`` at the corner's voltage.
+itself. The kit's macro model is typical-only and is read at all three
+corners, so every timing figure of a path to or from a macro pin is an
+estimate, in the models and in the block's own reports alike. The supply
+ports are written as the supply pins ``VDD`` and ``VSS`` at the corner's
+voltage.
 
 ASAP7 has one set of extraction rules, so the three parasitic files hold the
 same RC. They differ from each other only in the session that wrote them.
@@ -83,9 +86,10 @@ The pin order file ``handoff/mof_pin_order.csv`` gives each signal port
 with its edge, its order along the edge, its direction, layer, centre and
 size, for the core's floorplan. It is generated from the final database by
 ``scripts/pin_order.sh`` (``make pin-order RUN=name``) and committed with the
-name of the run it came from. ``make handoff`` writes the views and fails
-unless the committed file is what the final database gives. The generator
-also fails where a port lies on another edge than its group below.
+name of the run it came from, at present run r12b. ``make handoff`` writes
+the views and fails unless the committed file is what the final database
+gives. The generator also fails where a port lies on another edge than its
+group below.
 
 .. list-table::
    :header-rows: 1
@@ -119,10 +123,10 @@ also fails where a port lies on another edge than its group below.
 
 The pins of an edge are spread evenly along it, and the side pins use only
 M6 tracks that are not reserved. Decode lane k and rename slot k sit at
-about the same height on opposite edges (in run r09, ``dec_valid[7]`` at y =
-160.6 um and ``ren_valid[7]`` at 160.1 um). In the core, decode should stand
-west of the block and rename east of it. The south edge faces the branch
-unit, the APB fabric and the clock and test distribution.
+about the same height on opposite edges (in run r12b, ``dec_valid[7]`` at
+y = 160.6 um and ``ren_valid[7]`` at 160.1 um). In the core, decode should
+stand west of the block and rename east of it. The south edge faces the
+branch unit, the APB fabric and the clock and test distribution.
 
 Routing over the block
 ======================
@@ -153,7 +157,7 @@ Power
 
 The block's supply pins are ``VDD`` and ``VSS`` on M9, vertical straps 1.6
 um wide at a pitch of 6.4 um for each net, the two nets alternating at 3.2
-um. In run r09 each net had 18 straps, from y = 2.151 um to 184.149 um,
+um. In run r12b each net has 18 straps, from y = 2.151 um to 184.149 um,
 starting with ``VSS`` at x = 2.252 um. M8 carries horizontal straps of the
 same size inside the block, and M1 and M2 rails and stacked vias reach the
 cells and the macros' M4 supply pins, as described in "mof: implementation
@@ -168,9 +172,8 @@ The block's static drop budget is 2% of the supply on each rail, from the M9
 pins to the cells and macros, with the macros taken at 1.2 mW each. In the
 chip this drop adds to the drop of the chip's grid from the bumps to the M9
 pins, and the chip's grid may take only what its total budget leaves after
-the block's 2%. Measured on the block alone, run r09 gave 4.23% on ``VDD``
-and 3.26% on ``VSS``, and the grid with macro straps gave 1.27% and 1.22% in
-a trial on r09's placement that ``signoff`` has not yet judged.
+the block's 2%. Measured by ``signoff`` on the block alone, run r12b drops
+1.04% on ``VDD`` and 1.13% on ``VSS``.
 
 Clocks and resets
 =================
@@ -193,13 +196,23 @@ Clocks and resets
    * - ``presetn``
      - APB-domain reset, handled in the same way.
 
-A reset must be held for at least 40 ns (four ``pclk`` periods) with both
-clocks running, as specified in "mof: ports, registers and behaviour",
-section Resets, which also states what a reset of one domain alone does.
-``dec_ready`` is low while the core reset is seen, and decode transfers
-nothing into a block in reset. Inside the block each reset is bounded by one
-``clk`` period from the port to its synchronizers and carries no hold check,
-and the top can distribute it without regard to either clock.
+Each reset must be held for at least 40 ns (four ``pclk`` periods) with
+both clocks running, whether it is asserted alone or with the other. A reset
+of one domain alone leaves the other domain working:
+
+- ``rst_n`` alone clears the pipeline, the credits, ``ENABLE`` and the
+  counters, and holds ``dec_ready`` and ``ren_valid`` low. Every APB
+  transfer ends with ``apb_pslverr`` and no effect until the release has
+  reached the APB side.
+- ``presetn`` alone clears the APB side and no register access is made,
+  while traffic from decode to rename goes on.
+
+The cycle counts are given in "mof: ports, registers and behaviour",
+section Resets. Decode transfers nothing into a block in reset, because
+``dec_ready`` is low while the core reset is seen. Inside the block each
+reset is bounded by one ``clk`` period from the port to its synchronizers
+and carries no hold check, and the top can distribute it without regard to
+either clock.
 
 In scan shift the tester drives ``clk`` and ``pclk`` in phase from one 10 ns
 clock, and the two are then timed as synchronous.
@@ -262,33 +275,66 @@ included. Each input lands on a register and each output comes from one, and
 no path runs through the block from port to port. ``scan_en`` and
 ``test_mode`` must be held at 0 in mission mode.
 
+On run r12b ``signoff`` passes its checks of these budgets, drivers and
+loads and of the clock arrival at the port registers, and setup is met by
+5.1 ps at SS over every path of the block, ports included.
+
 Clock latency and hold
 ======================
 
 The block's tree must keep its insertion delay at most 350 ps and its skew
-at most 80 ps at every corner. The routed tree of run r09 reached 373.3 ps
-of insertion and 101.0 ps of skew at SS, and is not yet within those limits.
-The timing models carry the block's latency on ``clk`` as minimum and
-maximum clock tree paths, and the arcs count from the ``clk`` pin. The top's
-tree must allow for that latency and clock the block's ``clk`` pin that much
-earlier than the decode and rename registers in the core, so that the port
-budgets above hold as they were set.
+at most 80 ps at every corner. The routed tree of run r12b is within both.
+The figures below are measured from the ``clk`` pin to the 9,225
+flip-flops and the 32 macro clock pins, with the parasitics of the routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (latest arrival)
+     - Mean arrival
+     - Skew
+   * - SS
+     - 332.1 ps
+     - 285.6 ps
+     - 70.6 ps
+   * - TT
+     - 252.6 ps
+     - 213.3 ps
+     - 58.3 ps
+   * - FF
+     - 209.9 ps
+     - 174.1 ps
+     - 52.4 ps
+
+The port delays count from the mean arrival, so the core balances its
+decode and rename registers to it. The top's tree must clock the block's
+``clk`` pin that much earlier than those registers at each corner, so that
+the port budgets above hold as they were set. The timing models carry the
+same latency as minimum and maximum clock tree paths, and their arcs count
+from the ``clk`` pin. ``pclk`` has no insertion or skew limit, and its
+latency is given by the models only.
 
 Each input has a minimum delay of 0. The block is therefore repaired for
 hold against a signal that changes at the mean clock arrival of its
-registers. The flow repairs hold with a margin of 10 ps, because ``signoff``
-reads hold a few picoseconds apart from the flow. The routed block of run
-r09 still missed hold by 18.3 ps at FF on 12 decode inputs, and the ECO
-stage is there to repair it. The top must not change a block input before
-the block's clock arrival, and it checks its side of each port against the
-FF model.
+registers. On run r12b ``signoff`` met hold in both modes by 0.1 ps at FF,
+8.5 ps at TT and 15.0 ps at SS, with the worst path at FF inside the block.
+Flat timing of a chip reads hold inside a hardened block 4 to 6 ps worse
+than the block's own timing, so r12b leaves no room for it. The flow's ECO
+now repairs hold with a margin of 10 ps for that reason, and its fixes
+after routing take back a threshold-voltage swap on any hold path below
+6 ps. No run has taken these changes through the ECO and ``signoff`` yet.
+The margin belongs to the chip's flat timing, and the top must leave it to
+the block rather than count it as spare slack at the ports. The top must
+not change a block input before the block's clock arrival, and it checks
+its side of each port against the FF model.
 
 Test
 ====
 
 Eight scan chains run from ``scan_in[c]`` to ``scan_out[c]``. They are
 stitched by location after placement, within 5% of each other in length
-(1,165 or 1,164 flip-flops each in run r09). The ``pclk`` flip-flops lead
+(1,165 or 1,164 flip-flops each in run r12b). The ``pclk`` flip-flops lead
 one chain and hand over to its ``clk`` part through a lockup latch. The scan
 flip-flops have an inverting output only, so every stage of a chain inverts.
 The flow writes the order of each chain to its scan chain report.
@@ -298,10 +344,42 @@ phase, and each port is timed at half that period each way. ``test_mode``
 opens all clock gates, as specified in "mof: ports, registers and
 behaviour", section Test mode. In mission mode both are 0.
 
+APB registers
+=============
+
+The block is one APB3 slave, selected by ``apb_psel``, and decodes a 12-bit
+byte address in ``apb_paddr`` itself, so it takes a 4 KB window of the
+map. The registers (the class enables, a read-only configuration word and
+one fused-pair counter per class), their reset values and the transfer are
+specified in "mof: ports, registers and behaviour", sections Registers and
+APB handshake. An access to any other address in the window, an unaligned
+one, or any access while the core domain is in reset ends with
+``apb_pslverr`` and has no effect. Each transfer is held with wait states
+while it crosses to ``clk`` and back.
+
+Open question on compare and branch
+===================================
+
+Class 7 (``slt_branch``, an SLT followed at once by a branch on its result)
+cannot meet the first fusion condition as written, because a branch writes
+no register. The block reads the condition so that the fused slot writes
+the SLT's destination itself, and the pair then behaves as the two
+micro-ops would. Whether rename and the rest of the core accept that
+reading is still open with the customer. Bit 7 of ``ENABLE`` is 0 after
+reset, so the class fuses nothing until software sets it. The reading is
+given in "mof: ports, registers and behaviour", section Fusion, and the
+cases behind it in "Design review", rows R5 and S3.
+
 What is not checked
 ===================
 
 No chip-level placement, route or grid has read the abstract yet, so
 access to the pins under the M5 obstruction and the joining of the M9
 straps are untried. The views carry the block's state of the run they were
-written from, misses included.
+written from, misses included. On r12b these are 145 markers of the
+routing check and 5 DRC markers, each between a clock trunk and a net
+beside it, and 1,654 clock trunk shapes below M6 away from pins. DRC was
+drawn on 46 of the 228 windows only. The reserved tracks and the padding
+are clean. The next run builds the clock trunks with a new step, tried
+alone in run r13 where it left no trunk shape below M6, and every figure in
+these notes will be measured again on it.
