@@ -11,3 +11,6 @@ rm -f "$png"
 QT_QPA_PLATFORM=offscreen CONGESTION_ODB=$odb CONGESTION_PNG=$png \
   openroad -no_init -exit scripts/congestion_picture.tcl
 [ -s "$png" ] || { echo "FAIL no picture written to $png"; exit 1; }
+
+# an 8-bit palette keeps the committed picture small
+magick "$png" -resize 60% -colors 64 "PNG8:$png"
