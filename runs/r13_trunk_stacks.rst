@@ -111,7 +111,9 @@ strap:
 
 .. code-block:: text
 
-   clock cells moved clear of the M5 straps: 283 of 873, still beside one: 0 ``scripts/flow_run.sh`` runs the four
+   clock cells moved clear of the M5 straps: 283 of 873, still beside one: 0
+
+``scripts/flow_run.sh`` runs the four
 sessions as steps ``trunk_stacks``, ``trunk_stack_route``, ``trunk_taps``
 and ``trunks``. The next run goes through the clock tree, global routing,
 the new trunk step, detailed routing, the ECO and sign-off.
