@@ -20,54 +20,11 @@ set dbu [$block getDbUnitsPerMicron]
 set setup_margin 5.0
 set slew_margin 15.0
 
-# The trunks' wiring comes back from the routing step's database. In r12
-# the trunks of the ECO's database had lost the router's 2,806
-# minimum-area patches and been rewritten as connected paths, and
-# sign-off's routing check found 2,409 minimum-area and corner-spacing
-# markers on them. The ECO's repair session extracts parasitics before it
-# writes its database, which is the step suspected of rewriting the wires.
-# The trunks' paths must be the same in both databases.
-# The paths may be split differently, so the check compares the vias and
-# the extent of each layer's wiring.
-proc wire_signature {wire} {
-  set signature {}
-  foreach cut {V1 V2 V3 V4 V5 V6 V7 V8} {
-    lappend signature [wire_vias $wire $cut]
-  }
-  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-    set boxes [wire_layer_boxes $wire $layer]
-    if {![llength $boxes]} {
-      lappend signature {}
-      continue
-    }
-    set extent [lindex $boxes 0]
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      lassign $extent ex0 ey0 ex1 ey1
-      set extent [list [expr {min($x0, $ex0)}] [expr {min($y0, $ey0)}] [expr {max($x1, $ex1)}] [expr {max($y1, $ey1)}]]
-    }
-    lappend signature $extent
-  }
-  return $signature
-}
-set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db [file join [file dirname $::env(RESULTS_DIR)] base 5_2_route.odb]
-set routed_block [[$routed_db getChip] getBlock]
-set restored 0
-foreach net [trunk_nets] {
-  set routed_net [$routed_block findNet [$net getName]]
-  if {$routed_net eq "NULL" || [$routed_net getWire] eq "NULL"} {
-    error "eco fix: trunk [$net getName] has no wiring in the routed database"
-  }
-  if {[wire_signature [$net getWire]] ne [wire_signature [$routed_net getWire]]} {
-    error "eco fix: trunk [$net getName] differs from the routed database"
-  }
-  odb::dbWire_destroy [$net getWire]
-  [odb::dbWire_create $net] append [$routed_net getWire]
-  incr restored
-}
-odb::dbDatabase_destroy $routed_db
-puts "eco fix: trunk wiring restored from the routed database: $restored"
+# The trunks' wiring comes back from the routing step's database
+# (flow/trunk_restore.tcl). The ECO's routing held them so already; the
+# check that follows the copy fails if the two differ in their paths.
+source [file join [file dirname [info script]] trunk_restore.tcl]
+restore_trunk_wiring "eco fix"
 
 # For the same reason parasitics are extracted in a session of their own,
 # and read here at each corner.

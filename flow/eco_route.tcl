@@ -5,13 +5,17 @@ source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design 5_2_eco.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] trunks.tcl]
+source [file join [file dirname [info script]] wires.tcl]
+source [file join [file dirname [info script]] trunk_restore.tcl]
 set_propagated_clock [all_clocks]
 
 # As in the routing step: the router runs alone on the machine, and the
 # thread count is pinned, so that a run repeats exactly.
 set_thread_count 12
 
-# The trunks keep the wiring of the routing step, held as fixed wiring.
+# The trunks keep the wiring of the routing step, patches included, held
+# as fixed wiring.
+restore_trunk_wiring "eco route"
 hold_trunks [trunk_nets]
 
 # The router takes the access points that the ECO's repair session left in
