@@ -178,3 +178,16 @@ included). Records with the details are beside this file.
        trunk shape below M6 away from pins
      - 
      - r13_trunk_stacks.rst
+   * - r14 full run from the clock tree: trunk stacks, routing, ECO with
+       hold margin
+     - 9679dfb netlist, flow of 7f43a69
+     - sign-off
+     - +5.3 (signoff, SS)
+     - 0
+     - +6.1 (signoff, FF)
+     - 0
+     - router 38,144 ... 0 (routing) and 38,604 ... 0 (ECO); sign-off:
+       66 routing markers and DRC M3.S.6 4 markers (46 of 228
+       windows), each between a trunk and another net
+     - 10,087
+     - r14_full_run.rst

@@ -25,49 +25,41 @@ proved equivalent to the frozen RTL (`make equivalence`), and the flow's
 synthesis of it gives the same database, so the frozen netlist stands.
 
 The last block taken to GDS and through the whole `signoff` run is run
-r12b (netlist of the frozen RTL, flow of commits 1e02f67 to ace066b up to
-detailed routing, ECO and finishing of commit 63e7623;
-`runs/r12_eco_reroute.rst`). `signoff` gave SIGNOFF FAIL: 21 checks
-passed; routing, ir, lvs, slack, clocks and electrical failed and drc was
-open. Of these, ir, lvs, slack, clocks and electrical failed only because
-their rows in `signoff/pending` had nothing left to hold, and those rows
-are gone; `signoff --only slack,electrical,ir,lvs,clocks` then passed all
-five on r12b. What is left is routing (145 markers of the router's own
-checker) and DRC (5 markers on the 46 windows drawn), each between a clock
-trunk's minimum-area patch and a net routed beside it. Setup at SS is met
-by 5.1 ps, hold at FF by 0.1 ps; slew, capacitance, static IR drop (VDD
-1.04%, VSS 1.13%), LVS, clocks, gate-level simulation, equivalence,
-constraints and power pass. The project's scripts pass except the rule
-report: 1,654 trunk shapes below M6 away from pins (rule 2). Each open item
-is a row of `signoff/pending`.
+r14 (netlist of the frozen RTL, placement of r10, flow of commit 7f43a69
+from the clock tree on; `runs/r14_full_run.rst`). It is the first run with
+the new trunk step: every pin of a clock trunk gets a stack to a pad on M6,
+the stacks are routed alone, then the trunks alone on M6 and M7 between
+them, and detailed routing holds the trunks with their patches. The ECO
+now repairs hold to a 10 ps margin, and its fixes after routing take back
+any threshold-voltage swap on a hold path below 6 ps.
 
-Run r12 was the ECO on r10's routed block: the ECO's repair (setup -33.7
-ps to +0.191 ps on 116 endpoints, 10 cells added), then every net but the
-trunks routed again in full around the held trunks, because the router's
-incremental mode counted 1.6 million violations against the kept wiring;
-the routing ended with no violation after eight iterations (r10's own
-routing, with the channels in the macro columns and the trunks routed
-first, is in `runs/r10_trunks_channels.rst`, the trunk step's trials of
-r11 in `runs/r11_trunk_stacks.rst`). Its sign-off
-read setup -13.8 ps and 2,423 routing markers on the trunks, whose
-minimum-area patches the ECO's database had lost. r12b is r12 with a stage
-of fixes that need no routing (`flow/eco_fix.tcl`): the trunks' wiring back
-from the routing step and 293 threshold-voltage swaps.
+`signoff` gave SIGNOFF FAIL, with routing and DRC failed and every other
+check passed. Setup at SS is met by
+5.3 ps and hold by 6.1 ps at FF (11.4 at TT, 20.9 at SS), which leaves the
+4 to 6 ps that flat chip timing reads worse inside a block. Slew,
+capacitance, static IR drop (VDD 1.10%, VSS 1.13%), LVS, clocks,
+gate-level simulation (22 of 22), equivalence, constraints and power pass.
+Routing fails on 66 markers of the router's own checker and DRC on 4
+markers of M3.S.6 (corner-to-corner spacing on M3) on the 46 of 228
+windows that `signoff` draws, each between a clock trunk and a
+neighbouring net; the 4 DRC markers are also routing markers. The cause is
+the ECO: its repair writes the trunks without the router's minimum-area
+patches, so its routing held trunks without them, and the fixes after it
+put them back beside nets routed too close. The ECO's routing now restores
+the trunks' wiring, patches included, before it holds them
+(`flow/trunk_restore.tcl`); that has not run yet. The project's scripts all pass: the
+rule report is clean (no trunk shape below M6 away from a pin), and the
+clock tree is within its limits at every corner (327.5 ps and 62.4 ps at
+SS). Each open item is a row of `signoff/pending`.
 
-The flow at this commit has a new trunk step, which r12b did not use
-(`runs/r13_trunk_stacks.rst`): every pin of a trunk gets its own net, a
-stack, from the pin straight up to a pad on M6; the stacks are routed
-alone, then the trunks alone on M6 and M7 between the stacks' M6 metal,
-and the two are merged. On r11's database with the clock cells moved clear
-of the M5 straps the step ended without violations and the rule report
-was clean: no trunk shape below M6 away from a pin. The clock-tree step
-now moves the trunks' clock cells clear of the straps, and the held
-trunks carry their patches. Neither has run through detailed routing, the
-ECO and sign-off yet; that run is next.
+Before r14, run r12b (`runs/r12_eco_reroute.rst`) left 145 routing
+markers and 5 DRC markers at the trunks' patches, 1,654 trunk shapes below
+M6 and hold at +0.1 ps at FF. The trunk step of r14 was first tried alone
+in run r13 (`runs/r13_trunk_stacks.rst`).
 
 ![routed layout](runs/mof_routed.png)
 
-Routed layout of run r12b, M2 to M7.
+Routed layout of run r14, M2 to M7.
 
 The 48% starting utilization of the frozen RTL gives a die of
 117.901 um by 186.242 um (21,958.1 um2), with the core 113.832 um by
@@ -80,24 +72,24 @@ The 48% starting utilization of the frozen RTL gives a die of
 | latency, buffer empty | at most 10 cycles | 7 | bench `workload`, c939e0e |
 | throughput at depths 12 to 20 | 8,000 in and out | 8,000 in and 8,000 out at every depth from 12 to 20 (frozen RTL: 7,903 in at 12) | `make throughput` and `scripts/throughput_depths.sh 13 ... 19`, c939e0e |
 | bench runs, RTL | all pass | 11 of 11 | `make bench`, b777f6c |
-| gate-level runs, routed netlist | all pass | 22 of 22 | `signoff` on r12b, 63e7623 |
+| gate-level runs, routed netlist | all pass | 22 of 22 | `signoff` on r14, 7f43a69 |
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches | `make coverage`, c939e0e |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20; the four survivors proved equivalent | `make mutants`, c939e0e; `make mutant-proofs`, cff90d9 |
-| scan chains | 8 within 5% | 1,165 or 1,164 flip-flops each, one lockup latch; shift simulation passes on the final netlist | `scripts/scan_shift.sh` on r12b, 63e7623 |
+| scan chains | 8 within 5% | 1,165 or 1,164 flip-flops each, one lockup latch; shift simulation passes on the final netlist | `scripts/scan_shift.sh` on r14, 7f43a69 |
 | placed instances (no fill, decap, tap or macro) | the measured size; about 50,000 was first estimated | 65,621 (r10), 65,833 (r09); 77,307 cells routed (r09) | r10, d4e3163; r09, 7b6f250 |
 | setup slack at SS after placement | about -55 ps | -5.5 ps, 4 endpoints, after `repair_design` | r10, d4e3163 |
-| clock insertion and skew at SS | at most 350 ps, 80 ps | final layout: 332.1 ps and 70.6 ps at SS, 252.6 and 58.3 at TT, 209.9 and 52.4 at FF; r09: 373.3 ps, 101.0 ps | `scripts/clock_tree_report.sh` on r12b, 63e7623 |
-| global route overflow | none | none, after about ten rip-up iterations | r10, d4e3163 |
-| detailed route | no violation | the router: none (r12's ECO routing: 39,184, 10,845, 9,497, 405, 21, 5, 5, 0; 84 min at 12 threads); sign-off's routing check: 145 markers between trunk patches and other nets (r12b) | r12 and r12b, 63e7623 |
-| setup at SS, `func` | 0 ps | +5.1 ps (r12: -13.8 ps on 11 endpoints; r09: -123.6 ps) | `signoff` on r12b, 63e7623 |
-| hold at FF, `func` and `shift` | 0 ps | +0.1 ps at FF, +8.5 at TT, +15.0 at SS; no margin left for the chip's flat timing (r09: -18.3 ps) | `signoff` on r12b, 63e7623 |
-| shift setup | 0 ps | +1,041.5 ps at SS (r09, before the scan ports were put on their chains' clocks: -4.27 ns at `scan_in[6]`) | `signoff` on r12b, 63e7623 |
-| static IR drop | at most 2% | VDD 1.04%, VSS 1.13% (r09: 4.23%, 3.26%) | `signoff` on r12b, 63e7623 |
-| slew and capacitance | the cells' limits | none over (r12: 2 pins at 0.3209 and 0.3202 ns; r09: 193) | `signoff` on r12b, 63e7623 |
-| DRC and LVS | clean | DRC: 5 markers on the 46 of 228 windows drawn, between trunk patches and other nets; LVS passes | `signoff` on r12b, 63e7623 |
-| rule report | clean | padding and reserved tracks clean; clock trunk shapes below M6 away from pins: 1,654 (r12b, r10's trunk step), 17,182 (r09); the new trunk step left none in a trial at the trunk step (r13) | `scripts/rule_report.sh` on r12b, 63e7623; r13 trial database |
+| clock insertion and skew at SS | at most 350 ps, 80 ps | final layout: 327.5 ps and 62.4 ps at SS, 248.3 and 50.7 at TT, 206.0 and 45.3 at FF (r12b: 332.1 and 70.6 at SS; r09: 373.3, 101.0) | `scripts/clock_tree_report.sh` on r14, 7f43a69 |
+| global route overflow | none | none, after eleven rip-up iterations | r14, 7f43a69 |
+| detailed route | no violation | the router: none (r14: 38,144, 10,285, 9,347, 434, 30, 5, 5, 0 in 91 min; its ECO routing 38,604 ... 0 in 99 min, 12 threads); sign-off's routing check: 66 markers between trunks and other nets (r12b: 145) | r14, 7f43a69 |
+| setup at SS, `func` | 0 ps | +5.3 ps (r12b: +5.1 ps; r12: -13.8 ps on 11 endpoints; r09: -123.6 ps) | `signoff` on r14, 7f43a69 |
+| hold at FF, `func` and `shift` | 0 ps | +6.1 ps at FF, +11.4 at TT, +20.9 at SS (r12b: +0.1 ps at FF; r09: -18.3 ps) | `signoff` on r14, 7f43a69 |
+| shift setup | 0 ps | +1,039.2 ps at SS (r09, before the scan ports were put on their chains' clocks: -4.27 ns at `scan_in[6]`) | `signoff` on r14, 7f43a69 |
+| static IR drop | at most 2% | VDD 1.10%, VSS 1.13% (r09: 4.23%, 3.26%) | `signoff` on r14, 7f43a69 |
+| slew and capacitance | the cells' limits | none over (r12: 2 pins at 0.3209 and 0.3202 ns; r09: 193) | `signoff` on r14, 7f43a69 |
+| DRC and LVS | clean | DRC: 4 markers of M3.S.6 on the 46 of 228 windows drawn, each between a trunk's stack and another net (r12b: 5); LVS passes | `signoff` on r14, 7f43a69 |
+| rule report | clean | clean: no clock trunk shape below M6 away from pins (r12b: 1,654; r09: 17,182), padding and reserved tracks clean | `scripts/rule_report.sh` on r14, 7f43a69 |
 | starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r10, d4e3163 |
-| SLVT share | at most 25% | 11.3% of 72,209 cells, final layout | `scripts/vt_mix.sh` on r12b, 63e7623 |
+| SLVT share | at most 25% | 11.0% of 72,615 cells, final layout | `scripts/vt_mix.sh` on r14, 7f43a69 |
 
 The run table and the records of each run are in `runs/`.
 
@@ -131,40 +123,37 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   block starts at lane 1 (bench run `reach`, `make throughput`).
 - Constraints for the `func` and `shift` modes, with the scan ports on
   their chain's clock and `clk` and `pclk` synchronous in shift; `signoff`
-  sdc, constrained and exceptions pass on r12b.
+  sdc, constrained and exceptions pass on r14.
 - Floorplan, macro columns with channels, pins by side, power grid on M8
   and M9, padding of cells with six or more signal pins, reserved M6 and
   M7 tracks, scan flip-flops; the floorplan check passes.
 - Eight scan chains stitched by location before the clock tree, with a
   lockup latch between the `pclk` and `clk` flip-flops.
-- Global routing without overflow (r10).
+- Global routing without overflow (r10, r14).
 - Detailed routing to the router's own end with no violation and no
-  antenna violation (r10, nine iterations; r12's ECO routing, eight).
-- Timing and electrical: setup at SS, hold at every corner in both modes,
-  slew and capacitance met by `signoff` on r12b, after the ECO stage and
-  its fixes without routing.
-- Static IR drop by `signoff` (VDD 1.04%, VSS 1.13% on r12b), LVS,
+  antenna violation (r10, nine iterations; r14, eight, and its ECO
+  routing, eight).
+- Timing and electrical: setup at SS (+5.3 ps), hold at every corner in
+  both modes (+6.1 ps at FF, with the margin for flat chip timing), slew
+  and capacitance met by `signoff` on r14, after the ECO stage and its
+  fixes without routing.
+- Static IR drop by `signoff` (VDD 1.10%, VSS 1.13% on r14), LVS,
   clocks, gate-level simulation of the final netlist and equivalence.
 - Clock tree on the final layout within 350 ps and 80 ps at SS, TT and FF.
+- The clock trunk rule: the rule report on r14's final layout is clean.
+- Hand-off: views (`make views`), pin order file checked against the
+  final database (`make handoff`), integration notes.
 
 ### Open
 
-- Sign-off's routing check (145 markers) and DRC (5 markers on the
-  windows drawn) on r12b, each between a clock trunk's minimum-area patch
-  and a net routed beside it. The trunks are held during detailed routing
-  as special wiring copied from their paths, which leaves the router's
-  patches out, so the router never saw them. The held trunks now carry
-  their patches (read from a DEF of the block); that needs detailed
-  routing again.
-- The trunk rule: 1,654 trunk shapes below M6 away from pins on r12b, the
-  jogs of r10's trunk step. The new trunk step (stacks to pads on M6
-  first, then the trunks between them) left none in a trial at the trunk
-  step (run r13); with the clock cells moved clear of the straps in the
-  clock-tree step it has to run through detailed routing, the ECO and
-  sign-off.
-- Hold at FF is met by 0.1 ps on r12b, no margin for the chip's flat
-  timing; the ECO's repair should keep a hold margin.
-- The ECO's routing goes over every net (84 min), because the router's
+- Routing (66 markers of the router's own checker) and DRC (4 markers of
+  M3.S.6 on the 46 windows drawn) on r14, each between a clock trunk and
+  a neighbouring net, from the ECO's routing around trunks held without
+  their patches. The fix (the trunks' wiring restored before they are
+  held, checked on r14's ECO database: 2,995 patches held where there were
+  none) needs the ECO's routing, its fixes, finishing and `signoff` again,
+  about 2.5 hours.
+- The ECO's routing goes over every net (99 min on r14), because the router's
   incremental mode, given the routed block with the touched nets torn up,
   counted 1.6 million violations in its first iteration; the cause was
   not found.
@@ -178,9 +167,13 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   `signoff` run, b777f6c 2,077 s (35 minutes) at low priority beside a
   routing run, 4da9d94 took
   1,910 s (32 minutes) beside a routing run (6240cb3: 2,017 s), and
-  earlier 37 minutes on four cores; synthesis, floorplan and placement
-  take most of it. ABC's mapping runs on one core and timing-driven
-  global placement keeps under two of its threads busy.
+  earlier 37 minutes on four cores. In the 2,309 s run the flow to the
+  placed database took 2,125 s in its steps (Yosys 568 s, global
+  placement 756 s) and the checks of the placed database the last 3
+  minutes, while the function checks ran beside the flow. ABC's mapping runs on one core
+  and timing-driven global placement keeps under two of its threads busy.
+  Neither step can change without changing the netlist or the placement
+  that the routed block rests on, so the time was not cut this round.
 
 `signoff/pending` lists the open items that the project's own scripts
 measure. The SDC sets no limit on clock-path slew, so the project has no
