@@ -161,8 +161,8 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   producer's destination, because a branch writes no register. This
   reading of the first fusion condition is an open question for the
   customer; the class is off after reset.
-- The test command takes longer than the 20 minutes aimed at. With the
-  checks side by side, `.ci/run` on a clean clone of commit 69360ba took
+- The test command takes longer than the 20 minutes aimed at: the last
+  landing's CI run took 2,155 s. With the checks side by side, `.ci/run` on a clean clone of commit 69360ba took
   2,309 s (38 minutes) beside a clock-tree and global-route run and a
   `signoff` run, b777f6c 2,077 s (35 minutes) at low priority beside a
   routing run, 4da9d94 took
@@ -175,8 +175,11 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   Neither step can change without changing the netlist or the placement
   that the routed block rests on, so the time was not cut this round.
 
-`signoff/pending` lists the open items that the project's own scripts
-measure. The SDC sets no limit on clock-path slew, so the project has no
+- Release 1.0 is not made: it waits for SIGNOFF PASS. The hand-off
+  views, pin order file and integration notes are written from r14.
+
+`signoff/pending` holds a row for each open `signoff` item, with its best
+figure and cause; the project's own scripts all pass on r14. The SDC sets no limit on clock-path slew, so the project has no
 clock slew script; `signoff`'s clock check holds the clock pins' slew.
 
 ## Tools
