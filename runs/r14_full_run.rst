@@ -5,8 +5,8 @@ r14: full run with the trunk stacks, to sign-off
 Run
 ===
 
-The frozen netlist through the flow of commit c3ff258 from the clock tree
-on: the tree with the trunks' clock cells moved clear of the M5 straps,
+The frozen netlist through the flow of commit 7f43a69 from the clock tree
+on (its steps up to detailed routing are those of f3a32ee): the tree with the trunks' clock cells moved clear of the M5 straps,
 global routing, the new trunk step of r13 (stacks first), detailed routing
 around the held trunks with their patches, the ECO with the hold margin
 and the fixes after it, finishing, and the whole ``signoff`` run with the
