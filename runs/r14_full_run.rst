@@ -287,5 +287,14 @@ The project's scripts on the final database:
    * - ``scripts/handoff_views.sh``, ``scripts/pin_order.sh --check``
      - all views written; the pin order file agrees with the final database
 
-Not run: DRC on the other 182 windows (``signoff`` draws 46), and a second
-sign-off run after the pending list was brought to these results.
+With the two rows of ``signoff/pending`` brought to these results,
+``signoff run signoff/mof.toml --only routing,drc`` on the same database
+gave both as OPEN:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 1034 s
+   OPEN  routing      5 of 14 items passed, 1489 s
+
+Not run: DRC on the other 182 windows (``signoff`` draws 46), and the ECO
+again with the trunks' wiring restored before the hold.

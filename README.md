@@ -34,7 +34,8 @@ now repairs hold to a 10 ps margin, and its fixes after routing take back
 any threshold-voltage swap on a hold path below 6 ps.
 
 `signoff` gave SIGNOFF FAIL, with routing and DRC failed and every other
-check passed. Setup at SS is met by
+check passed; with their rows in `signoff/pending`, `signoff --only
+routing,drc` gives both as OPEN. Setup at SS is met by
 5.3 ps and hold by 6.1 ps at FF (11.4 at TT, 20.9 at SS), which leaves the
 4 to 6 ps that flat chip timing reads worse inside a block. Slew,
 capacitance, static IR drop (VDD 1.10%, VSS 1.13%), LVS, clocks,
