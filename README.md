@@ -163,7 +163,9 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   reading of the first fusion condition is an open question for the
   customer; the class is off after reset.
 - The test command takes longer than the 20 minutes aimed at: the last
-  landing's CI run took 2,155 s. With the checks side by side, `.ci/run` on a clean clone of commit 69360ba took
+  landing's CI run took 2,155 s, and `.ci/run` on a clean clone of commit
+  feb0dfd took 2,132 s with no other run on the machine (global placement
+  773 s). With the checks side by side, `.ci/run` on a clean clone of commit 69360ba took
   2,309 s (38 minutes) beside a clock-tree and global-route run and a
   `signoff` run, b777f6c 2,077 s (35 minutes) at low priority beside a
   routing run, 4da9d94 took
