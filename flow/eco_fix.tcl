@@ -196,4 +196,5 @@ if {[sta::worst_slack -min] < 0} {
   error "eco fix: the swaps broke hold"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# The last routing fix (flow/eco_clean.tcl) writes 5_2_route.odb.
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_fix.odb

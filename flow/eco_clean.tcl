@@ -1,0 +1,154 @@
+# Last routing fix on the ECO's database: the nets beside a clock trunk that
+# the router's checker marks are routed again around the held trunks.
+#
+# r15's ECO routing ended at 0 violations, but the router's checker on the
+# final layout marked 14 corner-to-corner spacings, each between a held
+# trunk and a net that the router had laid beside it (r15's record). The
+# checker runs here in a session of its own, on the written database; each
+# marker with a trunk on one side and another net on the other names a net
+# to route again. The router then keeps every other net's wiring
+# (incremental routing) and routes those nets with the trunks held.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design 5_2_eco_fix.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] trunks.tcl]
+source [file join [file dirname [info script]] wires.tcl]
+set_propagated_clock [all_clocks]
+
+# As in the routing step: the router runs alone, at a pinned thread count.
+set_thread_count 12
+
+# The checker over the whole die at once took more than the machine's 47 GB;
+# in strips 10 um wide it takes about 12 GB. It writes one report a strip.
+proc checker_reports {odb tag} {
+  set script_file [file join $::env(RESULTS_DIR) eco_clean_check_$tag.tcl]
+  set script [open $script_file w]
+  puts $script "read_db $odb"
+  puts $script {set block [ord::get_db_block]
+set die [$block getDieArea]
+set step [expr {10 * [$block getDbUnitsPerMicron]}]
+set strip 0
+for {set x [$die xMin]} {$x < [$die xMax]} {incr x $step} {
+  set box [list $x [$die yMin] [expr {min($x + $step, [$die xMax])}] [$die yMax]]}
+  puts $script "  drt::check_drc -box \$box -output_file [file join $::env(REPORTS_DIR) eco_clean_$tag]_\$strip.rpt -marker_name eco_clean_\$strip"
+  puts $script {  incr strip
+}
+puts "eco clean check: $strip strips"}
+  close $script
+  foreach old [glob -nocomplain [file join $::env(REPORTS_DIR) eco_clean_${tag}_*.rpt]] {
+    file delete $old
+  }
+  exec $::env(OPENROAD_EXE) -no_init -threads 12 -exit $script_file >@ stdout 2>@ stderr
+  set reports [glob -nocomplain [file join $::env(REPORTS_DIR) eco_clean_${tag}_*.rpt]]
+  if {[llength $reports] == 0} {
+    error "eco clean: the checker wrote no report"
+  }
+  return $reports
+}
+
+# A report holds, for each marker, three lines: its type, its sources and
+# its box. Every line is read, or the step stops.
+proc read_markers {reports} {
+  set markers {}
+  foreach report $reports {
+    set stream [open $report]
+    set lines [split [string trimright [read $stream] \n] \n]
+    close $stream
+    if {[llength $lines] == 1 && [lindex $lines 0] eq ""} continue
+    if {[llength $lines] % 3 != 0} {
+      error "eco clean: $report has [llength $lines] lines, not three a marker"
+    }
+    foreach {type_line sources_line box_line} $lines {
+      if {![regexp {^violation type: (.+)$} $type_line -> type]} {
+        error "eco clean: cannot read '$type_line' in $report"
+      }
+      if {![regexp {^\s*srcs:(.*)$} $sources_line -> sources]} {
+        error "eco clean: cannot read '$sources_line' in $report"
+      }
+      if {![regexp {^\s*bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)$} $box_line -> x0 y0 x1 y1 layer]} {
+        error "eco clean: cannot read '$box_line' in $report"
+      }
+      set nets {}
+      foreach source [split [string trim $sources]] {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+      lappend markers [list $type $layer $x0 $y0 $x1 $y1 $nets]
+    }
+  }
+  return $markers
+}
+
+# Markers between a trunk and another net, and the nets on the other side
+proc trunk_markers {markers trunk_names} {
+  set found {}
+  foreach marker $markers {
+    set nets [lindex $marker 6]
+    set trunk 0
+    set others {}
+    foreach name $nets {
+      if {[dict exists $trunk_names $name]} {
+        set trunk 1
+      } else {
+        lappend others $name
+      }
+    }
+    if {$trunk && [llength $others]} {
+      lappend found [list $marker $others]
+    }
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set trunks [trunk_nets]
+set trunk_names [dict create]
+foreach trunk $trunks {
+  dict set trunk_names [$trunk getName] 1
+}
+
+set markers [read_markers [checker_reports [file join $::env(RESULTS_DIR) 5_2_eco_fix.odb] before]]
+set found [trunk_markers $markers $trunk_names]
+set dirty [dict create]
+foreach entry $found {
+  lassign $entry marker others
+  puts "eco clean: [lrange $marker 0 5] between a trunk and $others"
+  foreach name $others {
+    dict set dirty $name 1
+  }
+}
+puts "eco clean: the checker marked [llength $markers] places, [llength $found] between a trunk and another net; [dict size $dirty] nets to route again"
+
+if {[dict size $dirty]} {
+  global_route -start_incremental
+  foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco clean: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  hold_trunks $trunks
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_clean_drc.rpt -verbose 1 -drc_report_iter_step 1
+  release_trunks
+}
+
+if {![design_is_routed]} {
+  error "eco clean: nets left unrouted"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# The same count on the written database: the step reports what is left.
+set after [read_markers [checker_reports [file join $::env(RESULTS_DIR) 5_2_route.odb] after]]
+set left [trunk_markers $after $trunk_names]
+foreach entry $left {
+  lassign $entry marker others
+  puts "eco clean: left [lrange $marker 0 5] between a trunk and $others"
+}
+puts "eco clean: after routing the checker marked [llength $after] places, [llength $left] between a trunk and another net"
