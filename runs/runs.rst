@@ -191,3 +191,15 @@ included). Records with the details are beside this file.
        windows), each between a trunk and another net
      - 10,087
      - r14_full_run.rst
+   * - r15 ECO routing with the trunks' wiring restored before the hold
+     - 9679dfb netlist, flow of cdc2f94 (r14's steps to the ECO's repair)
+     - sign-off
+     - +6.2 (signoff, SS)
+     - 0
+     - +6.3 (signoff, FF)
+     - 0
+     - router 38,670 ... 0 (ECO); sign-off: 14 routing markers, all
+       corner spacing between a trunk and another net; DRC M2.S.6 1 and
+       M3.S.6 4 (46 of 228 windows), each on one of them
+     - 10,087
+     - r15_trunks_restored.rst

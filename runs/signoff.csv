@@ -11,11 +11,11 @@ mof,core_area_um2,20715.1
 mof,die_area_um2,21958.1
 mof,excepted_endpoints,1008
 mof,exceptions,13
-mof,hold_slack_ns,0.006131
+mof,hold_slack_ns,0.006334
 mof,max_delays_ns,1.111
 mof,period_ns,1.111
-mof,power_mw,143.121
-mof,setup_slack_ns,0.005261
+mof,power_mw,143.125
+mof,setup_slack_ns,0.006159
 mof,synth_cells,62960
 mof,timed_endpoints,42620
-mof,wire_length_um,757047
+mof,wire_length_um,757257

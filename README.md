@@ -25,42 +25,42 @@ proved equivalent to the frozen RTL (`make equivalence`), and the flow's
 synthesis of it gives the same database, so the frozen netlist stands.
 
 The last block taken to GDS and through the whole `signoff` run is run
-r14 (netlist of the frozen RTL, placement of r10, flow of commit 7f43a69
-from the clock tree on; `runs/r14_full_run.rst`). It is the first run with
-the new trunk step: every pin of a clock trunk gets a stack to a pad on M6,
-the stacks are routed alone, then the trunks alone on M6 and M7 between
-them, and detailed routing holds the trunks with their patches. The ECO
-now repairs hold to a 10 ps margin, and its fixes after routing take back
-any threshold-voltage swap on a hold path below 6 ps.
+r15 (netlist of the frozen RTL, placement of r10, r14's clock tree,
+trunk step and routing, flow of commit cdc2f94 from the ECO's routing on;
+`runs/r15_trunks_restored.rst`). Its ECO routing now restores the clock
+trunks' wiring, the router's minimum-area patches included, before it
+holds them; that took the routing markers from r14's 66 to 14.
 
 `signoff` gave SIGNOFF FAIL, with routing and DRC failed and every other
-check passed; with their rows in `signoff/pending`, `signoff --only
-routing,drc` gives both as OPEN. Setup at SS is met by
-5.3 ps and hold by 6.1 ps at FF (11.4 at TT, 20.9 at SS), which leaves the
-4 to 6 ps that flat chip timing reads worse inside a block. Slew,
-capacitance, static IR drop (VDD 1.10%, VSS 1.13%), LVS, clocks,
-gate-level simulation (22 of 22), equivalence, constraints and power pass.
-Routing fails on 66 markers of the router's own checker and DRC on 4
-markers of M3.S.6 (corner-to-corner spacing on M3) on the 46 of 228
-windows that `signoff` draws, each between a clock trunk and a
-neighbouring net; the 4 DRC markers are also routing markers. The cause is
-the ECO: its repair writes the trunks without the router's minimum-area
-patches, so its routing held trunks without them, and the fixes after it
-put them back beside nets routed too close. The ECO's routing now restores
-the trunks' wiring, patches included, before it holds them
-(`flow/trunk_restore.tcl`); that has not run yet. The project's scripts all pass: the
+check passed. Setup at SS is met by 6.2 ps and hold by 6.3 ps at FF (12.1
+at TT, 20.4 at SS), which leaves the 4 to 6 ps that flat chip timing reads
+worse inside a block. Slew, capacitance, static IR drop (VDD 1.10%, VSS
+1.13%), LVS, clocks, gate-level simulation (22 of 22), equivalence,
+constraints and power pass. Routing fails on 14 markers of the router's
+own checker, all corner-to-corner spacing (M2 2, M3 11, M4 1), and DRC on
+5 (M2.S.6 1, M3.S.6 4) on the 46 of 228 windows that `signoff` draws; each
+DRC marker is also a routing marker. Each lies between a clock trunk, held
+as fixed wiring while the router ran, and a net that the router laid
+beside it, two line ends on neighbouring tracks with their corners 18 nm
+apart. The router ended at 0 violations and its own checker marks them on
+the same layout. The ECO now ends with a step that runs that checker and
+routes the nets beside a trunk that it marks again, in the router's
+incremental mode, around the held trunks (`flow/eco_clean.tcl`); its first
+run, r16, has not finished. The project's scripts all pass on r15: the
 rule report is clean (no trunk shape below M6 away from a pin), and the
-clock tree is within its limits at every corner (327.5 ps and 62.4 ps at
+clock tree is within its limits at every corner (327.5 ps and 61.8 ps at
 SS). Each open item is a row of `signoff/pending`.
 
-Before r14, run r12b (`runs/r12_eco_reroute.rst`) left 145 routing
-markers and 5 DRC markers at the trunks' patches, 1,654 trunk shapes below
+Run r14 (`runs/r14_full_run.rst`) left 66 routing markers and 4 DRC
+markers, from trunks held without their patches. Before it, run r12b
+(`runs/r12_eco_reroute.rst`) left 145 routing markers and 5 DRC markers at
+the trunks' patches, 1,654 trunk shapes below
 M6 and hold at +0.1 ps at FF. The trunk step of r14 was first tried alone
 in run r13 (`runs/r13_trunk_stacks.rst`).
 
 ![routed layout](runs/mof_routed.png)
 
-Routed layout of run r14, M2 to M7.
+Routed layout of run r15, M2 to M7.
 
 The 48% starting utilization of the frozen RTL gives a die of
 117.901 um by 186.242 um (21,958.1 um2), with the core 113.832 um by
@@ -73,24 +73,24 @@ The 48% starting utilization of the frozen RTL gives a die of
 | latency, buffer empty | at most 10 cycles | 7 | bench `workload`, c939e0e |
 | throughput at depths 12 to 20 | 8,000 in and out | 8,000 in and 8,000 out at every depth from 12 to 20 (frozen RTL: 7,903 in at 12) | `make throughput` and `scripts/throughput_depths.sh 13 ... 19`, c939e0e |
 | bench runs, RTL | all pass | 11 of 11 | `make bench`, b777f6c |
-| gate-level runs, routed netlist | all pass | 22 of 22 | `signoff` on r14, 7f43a69 |
+| gate-level runs, routed netlist | all pass | 22 of 22 | `signoff` on r15, cdc2f94 |
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches | `make coverage`, c939e0e |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20; the four survivors proved equivalent | `make mutants`, c939e0e; `make mutant-proofs`, cff90d9 |
-| scan chains | 8 within 5% | 1,165 or 1,164 flip-flops each, one lockup latch; shift simulation passes on the final netlist | `scripts/scan_shift.sh` on r14, 7f43a69 |
+| scan chains | 8 within 5% | 1,165 or 1,164 flip-flops each, one lockup latch; shift simulation passes on the final netlist | `scripts/scan_shift.sh` on r15, cdc2f94 |
 | placed instances (no fill, decap, tap or macro) | the measured size; about 50,000 was first estimated | 65,621 (r10), 65,833 (r09); 77,307 cells routed (r09) | r10, d4e3163; r09, 7b6f250 |
 | setup slack at SS after placement | about -55 ps | -5.5 ps, 4 endpoints, after `repair_design` | r10, d4e3163 |
-| clock insertion and skew at SS | at most 350 ps, 80 ps | final layout: 327.5 ps and 62.4 ps at SS, 248.3 and 50.7 at TT, 206.0 and 45.3 at FF (r12b: 332.1 and 70.6 at SS; r09: 373.3, 101.0) | `scripts/clock_tree_report.sh` on r14, 7f43a69 |
+| clock insertion and skew at SS | at most 350 ps, 80 ps | final layout: 327.5 ps and 61.8 ps at SS, 248.4 and 50.3 at TT, 206.1 and 44.9 at FF (r14: 327.5 and 62.4 at SS; r09: 373.3, 101.0) | `scripts/clock_tree_report.sh` on r15, cdc2f94 |
 | global route overflow | none | none, after eleven rip-up iterations | r14, 7f43a69 |
-| detailed route | no violation | the router: none (r14: 38,144, 10,285, 9,347, 434, 30, 5, 5, 0 in 91 min; its ECO routing 38,604 ... 0 in 99 min, 12 threads); sign-off's routing check: 66 markers between trunks and other nets (r12b: 145) | r14, 7f43a69 |
-| setup at SS, `func` | 0 ps | +5.3 ps (r12b: +5.1 ps; r12: -13.8 ps on 11 endpoints; r09: -123.6 ps) | `signoff` on r14, 7f43a69 |
-| hold at FF, `func` and `shift` | 0 ps | +6.1 ps at FF, +11.4 at TT, +20.9 at SS (r12b: +0.1 ps at FF; r09: -18.3 ps) | `signoff` on r14, 7f43a69 |
-| shift setup | 0 ps | +1,039.2 ps at SS (r09, before the scan ports were put on their chains' clocks: -4.27 ns at `scan_in[6]`) | `signoff` on r14, 7f43a69 |
-| static IR drop | at most 2% | VDD 1.10%, VSS 1.13% (r09: 4.23%, 3.26%) | `signoff` on r14, 7f43a69 |
-| slew and capacitance | the cells' limits | none over (r12: 2 pins at 0.3209 and 0.3202 ns; r09: 193) | `signoff` on r14, 7f43a69 |
-| DRC and LVS | clean | DRC: 4 markers of M3.S.6 on the 46 of 228 windows drawn, each between a trunk's stack and another net (r12b: 5); LVS passes | `signoff` on r14, 7f43a69 |
-| rule report | clean | clean: no clock trunk shape below M6 away from pins (r12b: 1,654; r09: 17,182), padding and reserved tracks clean | `scripts/rule_report.sh` on r14, 7f43a69 |
+| detailed route | no violation | the router: none (r14: 38,144, 10,285, 9,347, 434, 30, 5, 5, 0 in 91 min; r15's ECO routing 38,670 ... 0 in nine iterations, 89 min, 12 threads); sign-off's routing check: 14 corner-spacing markers, each between a trunk and another net (r14: 66; r12b: 145) | r14, 7f43a69; r15, cdc2f94 |
+| setup at SS, `func` | 0 ps | +6.2 ps (r14: +5.3 ps; r12: -13.8 ps on 11 endpoints; r09: -123.6 ps) | `signoff` on r15, cdc2f94 |
+| hold at FF, `func` and `shift` | 0 ps | +6.3 ps at FF, +12.1 at TT, +20.4 at SS (r14: +6.1 ps at FF; r12b: +0.1 ps; r09: -18.3 ps) | `signoff` on r15, cdc2f94 |
+| shift setup | 0 ps | +1,039.2 ps at SS (r09, before the scan ports were put on their chains' clocks: -4.27 ns at `scan_in[6]`) | `signoff` on r15, cdc2f94 |
+| static IR drop | at most 2% | VDD 1.10%, VSS 1.13% (r09: 4.23%, 3.26%) | `signoff` on r15, cdc2f94 |
+| slew and capacitance | the cells' limits | none over (r12: 2 pins at 0.3209 and 0.3202 ns; r09: 193) | `signoff` on r15, cdc2f94 |
+| DRC and LVS | clean | DRC: M2.S.6 1 and M3.S.6 4 on the 46 of 228 windows drawn, each on a corner-spacing marker of the routing check (r14: M3.S.6 4; r12b: 5); LVS passes | `signoff` on r15, cdc2f94 |
+| rule report | clean | clean: no clock trunk shape below M6 away from pins (r12b: 1,654; r09: 17,182), padding and reserved tracks clean | `scripts/rule_report.sh` on r15, cdc2f94 |
 | starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r10, d4e3163 |
-| SLVT share | at most 25% | 11.0% of 72,615 cells, final layout | `scripts/vt_mix.sh` on r14, 7f43a69 |
+| SLVT share | at most 25% | 10.9% of 72,615 cells, final layout | `scripts/vt_mix.sh` on r15, cdc2f94 |
 
 The run table and the records of each run are in `runs/`.
 
@@ -124,7 +124,7 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   block starts at lane 1 (bench run `reach`, `make throughput`).
 - Constraints for the `func` and `shift` modes, with the scan ports on
   their chain's clock and `clk` and `pclk` synchronous in shift; `signoff`
-  sdc, constrained and exceptions pass on r14.
+  sdc, constrained and exceptions pass on r15.
 - Floorplan, macro columns with channels, pins by side, power grid on M8
   and M9, padding of cells with six or more signal pins, reserved M6 and
   M7 tracks, scan flip-flops; the floorplan check passes.
@@ -133,37 +133,41 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
 - Global routing without overflow (r10, r14).
 - Detailed routing to the router's own end with no violation and no
   antenna violation (r10, nine iterations; r14, eight, and its ECO
-  routing, eight).
-- Timing and electrical: setup at SS (+5.3 ps), hold at every corner in
-  both modes (+6.1 ps at FF, with the margin for flat chip timing), slew
-  and capacitance met by `signoff` on r14, after the ECO stage and its
+  routing, eight; r15's ECO routing, nine).
+- Timing and electrical: setup at SS (+6.2 ps), hold at every corner in
+  both modes (+6.3 ps at FF, with the margin for flat chip timing), slew
+  and capacitance met by `signoff` on r15, after the ECO stage and its
   fixes without routing.
-- Static IR drop by `signoff` (VDD 1.10%, VSS 1.13% on r14), LVS,
+- Static IR drop by `signoff` (VDD 1.10%, VSS 1.13% on r15), LVS,
   clocks, gate-level simulation of the final netlist and equivalence.
 - Clock tree on the final layout within 350 ps and 80 ps at SS, TT and FF.
-- The clock trunk rule: the rule report on r14's final layout is clean.
+- The clock trunk rule: the rule report on r15's final layout is clean.
 - Hand-off: views (`make views`), pin order file checked against the
   final database (`make handoff`), integration notes.
 
 ### Open
 
-- Routing (66 markers of the router's own checker) and DRC (4 markers of
-  M3.S.6 on the 46 windows drawn) on r14, each between a clock trunk and
-  a neighbouring net, from the ECO's routing around trunks held without
-  their patches. The fix (the trunks' wiring restored before they are
-  held, checked on r14's ECO database: 2,995 patches held where there were
-  none) needs the ECO's routing, its fixes, finishing and `signoff` again,
-  about 2.5 hours.
-- The ECO's routing goes over every net (99 min on r14), because the router's
-  incremental mode, given the routed block with the touched nets torn up,
-  counted 1.6 million violations in its first iteration; the cause was
-  not found.
+- Routing (14 markers of the router's own checker, all corner-to-corner
+  spacing) and DRC (M2.S.6 1, M3.S.6 4 on the 46 windows drawn) on r15,
+  each between a clock trunk held during routing and a net that the
+  router laid beside it. The router ended at 0 and its checker marks them
+  on the same layout; why its iterations pass them was not found. The
+  ECO's new last step routes the marked nets again around the held
+  trunks (`flow/eco_clean.tcl`); its first run, r16, with finishing and
+  `signoff`, had not finished at this commit. r15 had already taken away
+  r14's 66 markers from trunks held without their patches.
+- The ECO's routing goes over every net (89 min on r15). The router's
+  incremental mode counted 1.6 million violations in its first iteration
+  on the ECO's repair database (r12a); on r15's routed and fixed database
+  it kept every other net and ended its first iteration at 115, which is
+  what the new last step uses. Why the repair database differs was not
+  found.
 - Class 7 (compare and branch) fuses with the fused slot writing the
   producer's destination, because a branch writes no register. This
   reading of the first fusion condition is an open question for the
   customer; the class is off after reset.
 - The test command takes longer than the 20 minutes aimed at: the last
-  landing's CI run took 2,155 s, and `.ci/run` on a clean clone of commit
+  landing's CI run took 2,047 s, and `.ci/run` on a clean clone of commit
   feb0dfd took 2,132 s with no other run on the machine (global placement
   773 s). With the checks side by side, `.ci/run` on a clean clone of commit 69360ba took
   2,309 s (38 minutes) beside a clock-tree and global-route run and a
@@ -179,10 +183,12 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   that the routed block rests on, so the time was not cut this round.
 
 - Release 1.0 is not made: it waits for SIGNOFF PASS. The hand-off
-  views, pin order file and integration notes are written from r14.
+  views and integration notes are written from r14; the views of r15 were
+  built and the pin order file checked against r15's final database
+  (`scripts/handoff_views.sh`, `scripts/pin_order.sh --check`).
 
 `signoff/pending` holds a row for each open `signoff` item, with its best
-figure and cause; the project's own scripts all pass on r14. The SDC sets no limit on clock-path slew, so the project has no
+figure and cause; the project's own scripts all pass on r15. The SDC sets no limit on clock-path slew, so the project has no
 clock slew script; `signoff`'s clock check holds the clock pins' slew.
 
 ## Tools
