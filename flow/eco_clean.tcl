@@ -23,18 +23,20 @@ set_thread_count 12
 # in strips 10 um wide it takes about 12 GB. It writes one report a strip.
 proc checker_reports {odb tag} {
   set script_file [file join $::env(RESULTS_DIR) eco_clean_check_$tag.tcl]
-  set script [open $script_file w]
-  puts $script "read_db $odb"
-  puts $script {set block [ord::get_db_block]
+  set template {read_db @ODB@
+set block [ord::get_db_block]
 set die [$block getDieArea]
 set step [expr {10 * [$block getDbUnitsPerMicron]}]
 set strip 0
 for {set x [$die xMin]} {$x < [$die xMax]} {incr x $step} {
-  set box [list $x [$die yMin] [expr {min($x + $step, [$die xMax])}] [$die yMax]]}
-  puts $script "  drt::check_drc -box \$box -output_file [file join $::env(REPORTS_DIR) eco_clean_$tag]_\$strip.rpt -marker_name eco_clean_\$strip"
-  puts $script {  incr strip
+  set box [list $x [$die yMin] [expr {min($x + $step, [$die xMax])}] [$die yMax]]
+  drt::check_drc -box $box -output_file @PREFIX@_$strip.rpt -marker_name eco_clean_$strip
+  incr strip
 }
-puts "eco clean check: $strip strips"}
+puts "eco clean check: $strip strips"
+}
+  set script [open $script_file w]
+  puts $script [string map [list @ODB@ $odb @PREFIX@ [file join $::env(REPORTS_DIR) eco_clean_$tag]] $template]
   close $script
   foreach old [glob -nocomplain [file join $::env(REPORTS_DIR) eco_clean_${tag}_*.rpt]] {
     file delete $old
