@@ -137,7 +137,11 @@ if {[dict size $dirty]} {
   global_route -end_incremental
 
   hold_trunks $trunks
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_clean_drc.rpt -verbose 1 -drc_report_iter_step 1
+  # As in the ECO's routing, the router takes the access points in the
+  # database: computed again with the trunks held, it crashed writing them
+  # back (signal 11 in dbITerm::setAccessPoint on r16's first try).
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_clean_drc.rpt -verbose 1 -drc_report_iter_step 1 \
+    -no_pin_access
   release_trunks
 }
 
