@@ -215,9 +215,9 @@ of its 8 threads busy. Their scripts and thread count stay as they are,
 because the netlist and the placement repeat exactly only with them.
 
 `make signoff` rebuilds the block to GDS (every step whose inputs changed),
-runs the whole `signoff`, writes the hand-off views for chip integration,
-checks the pin order file against the final database
-and then runs the project's own checks: the scan shift simulation, the
+then runs the whole `signoff` on ten cores and, beside it in two lanes,
+writes the hand-off views for chip integration, checks the pin order file
+against the final database and runs the project's own checks: the scan shift simulation, the
 four-state reset simulation, the clock tree report (insertion and skew at
 SS, TT and FF), the rule report of the three added rules, the Vt mix and
 utilization, and the throughput at depths 12 and 20. It fails if any of
