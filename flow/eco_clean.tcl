@@ -136,10 +136,19 @@ if {[dict size $dirty]} {
   }
   global_route -end_incremental
 
+  # Access points for every pin, found while every net is a plain net, as
+  # the ECO's repair finds them for its routing. The router takes them from
+  # the database: left to find them itself with the trunks held, it crashed
+  # writing them back (signal 11 in dbITerm::setAccessPoint), and with
+  # those of the fixes' database alone it stopped on a missing pin access
+  # (signal 6), on r16's first two tries.
+  set pin_access_args ""
+  append_env_var pin_access_args dbProcessNode -db_process_node 1
+  append_env_var pin_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$pin_access_args
+
   hold_trunks $trunks
-  # As in the ECO's routing, the router takes the access points in the
-  # database: computed again with the trunks held, it crashed writing them
-  # back (signal 11 in dbITerm::setAccessPoint on r16's first try).
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_clean_drc.rpt -verbose 1 -drc_report_iter_step 1 \
     -no_pin_access
   release_trunks
@@ -150,11 +159,4 @@ if {![design_is_routed]} {
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 
-# The same count on the written database: the step reports what is left.
-set after [read_markers [checker_reports [file join $::env(RESULTS_DIR) 5_2_route.odb] after]]
-set left [trunk_markers $after $trunk_names]
-foreach entry $left {
-  lassign $entry marker others
-  puts "eco clean: left [lrange $marker 0 5] between a trunk and $others"
-}
-puts "eco clean: after routing the checker marked [llength $after] places, [llength $left] between a trunk and another net"
+# What is left is counted by sign-off's routing check on the final layout.

@@ -214,9 +214,8 @@ machine to the flow's run of the same step.
 The ECO now ends with that step, ``flow/eco_clean.tcl`` (stage
 ``eco_clean``): the router's checker runs in strips in a session of its own
 on the fixes' database, each marker with a trunk on one side names the nets
-on its other side, those nets are routed again incrementally around the
-held trunks, and the checker counts the markers beside a trunk again on
-the written database. ``eco_fix`` now writes ``5_2_eco_fix.odb``, and
+on its other side, pin access is found again while every net is plain, and
+those nets are routed again incrementally around the held trunks. ``eco_fix`` now writes ``5_2_eco_fix.odb``, and
 ``eco_clean`` writes ``5_2_route.odb`` for finishing. Its first run is
 r16.
 
