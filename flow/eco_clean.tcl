@@ -6,8 +6,11 @@
 # trunk and a net that the router had laid beside it (r15's record). The
 # checker runs here in a session of its own, on the written database; each
 # marker with a trunk on one side and another net on the other names a net
-# to route again. The router then keeps every other net's wiring
-# (incremental routing) and routes those nets with the trunks held.
+# to route again. Their wiring goes, global routing gives them guides, and
+# access points are found for every pin while every net is plain; the
+# router then keeps every other net's wiring (incremental routing) and
+# routes those nets with the trunks held, in a session of its own
+# (flow/eco_clean_route.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
@@ -137,26 +140,27 @@ if {[dict size $dirty]} {
   global_route -end_incremental
 
   # Access points for every pin, found while every net is a plain net, as
-  # the ECO's repair finds them for its routing. The router takes them from
-  # the database: left to find them itself with the trunks held, it crashed
-  # writing them back (signal 11 in dbITerm::setAccessPoint), and with
-  # those of the fixes' database alone it stopped on a missing pin access
-  # (signal 6), on r16's first two tries.
+  # the ECO's repair finds them for its routing. On r16's tries in one
+  # session with the routing: left to the router with the trunks held, it
+  # routed to 0 violations and crashed writing them back (signal 11 in
+  # dbITerm::setAccessPoint); with those of the fixes' database alone it
+  # stopped on a missing pin access (signal 6); found here and used by the
+  # router in the same session, it counted 102 metal-spacing violations
+  # between the held trunks' root nets and the supply straps or other
+  # nets after seven iterations and did not converge. The ECO's repair and routing, which
+  # converge, run in two sessions, and so do these.
   set pin_access_args ""
   append_env_var pin_access_args dbProcessNode -db_process_node 1
   append_env_var pin_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   pin_access {*}$pin_access_args
-
-  hold_trunks $trunks
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_clean_drc.rpt -verbose 1 -drc_report_iter_step 1 \
-    -no_pin_access
-  release_trunks
 }
 
-if {![design_is_routed]} {
-  error "eco clean: nets left unrouted"
+# The nets to route again, one a line, for the routing session
+set stream [open $::env(RESULTS_DIR)/5_2_eco_clean_nets.txt w]
+puts $stream "# nets to route again beside the trunks ([dict size $dirty]), written by flow/eco_clean.tcl"
+foreach name [lsort [dict keys $dirty]] {
+  puts $stream $name
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-
-# What is left is counted by sign-off's routing check on the final layout.
+close $stream
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_clean.odb
