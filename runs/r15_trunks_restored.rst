@@ -211,13 +211,52 @@ with every other net kept, took 13.5 min and ended at 115 violations; the
 second was at 29 with 90% done when the trial was stopped to leave the
 machine to the flow's run of the same step.
 
-The ECO now ends with that step, ``flow/eco_clean.tcl`` (stage
-``eco_clean``): the router's checker runs in strips in a session of its own
-on the fixes' database, each marker with a trunk on one side names the nets
-on its other side, pin access is found again while every net is plain, and
-those nets are routed again incrementally around the held trunks. ``eco_fix`` now writes ``5_2_eco_fix.odb``, and
-``eco_clean`` writes ``5_2_route.odb`` for finishing. Its first run is
-r16.
+The ECO now ends with that step. ``flow/eco_clean.tcl`` (stage
+``eco_clean``) runs the router's checker in strips in a session of its own
+on the fixes' database; each marker with a trunk on one side names the
+nets on its other side; their wiring goes, global routing gives them
+guides, and access points are found for every pin while every net is
+plain. ``flow/eco_clean_route.tcl`` (stage ``eco_clean_route``) then routes
+them incrementally around the held trunks in a session of its own and
+writes ``5_2_route.odb`` for finishing; ``eco_fix`` now writes
+``5_2_eco_fix.odb``.
+
+r16: first tries of the step
+============================
+
+On r15's ECO database, with the fixes run again (same result), the
+checker marked the same 1,145 places, 14 of them between a trunk and
+another net, and named exactly the 14 nets of ``signoff``'s routing
+markers::
+
+   eco clean: the checker marked 1145 places, 14 between a trunk and another net; 14 nets to route again
+
+The routing was first tried in the same session as the rest, and stopped
+three times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Access points
+     - Router
+   * - 1
+     - found by the router itself, with the trunks held
+     - 115, 9, 8, 1, 1, 0 in 23.5 min, then signal 11 in
+       ``dbITerm::setAccessPoint`` while writing them back
+   * - 2
+     - those of the fixes' database (``-no_pin_access``)
+     - stopped before routing on a missing pin access (signal 6)
+   * - 3
+     - found by ``pin_access`` with every net plain, in the same session,
+       then ``-no_pin_access``
+     - 366, 260, 259, 131, 114, 109, 102, every one of the last 102 a
+       metal spacing between a held trunk's root net (``clknet_0_*``) and
+       a supply strap or another net; stopped after 59 min
+
+The ECO's repair and routing, which converge, find the access points and
+route in two sessions; the step is now split the same way
+(``eco_clean`` and ``eco_clean_route``). That version has not run.
 
 Not run on r15: DRC on the other 182 windows, and ``signoff --only
 routing,drc`` with the pending rows brought to these figures.

@@ -203,3 +203,15 @@ included). Records with the details are beside this file.
        M3.S.6 4 (46 of 228 windows), each on one of them
      - 10,087
      - r15_trunks_restored.rst
+   * - r16 ECO's last step: nets beside the trunks routed again (tries)
+     - r15's database, flow of commits 3e3e284 to d88a326
+     - ECO (stopped)
+     - 
+     - 
+     - 
+     - 
+     - the checker named signoff's 14 nets; the router, in the same
+       session: 0 then a crash writing access points; a missing access
+       point; 102 metal-spacing violations at the trunks' roots, stopped
+     - 
+     - r15_trunks_restored.rst

@@ -45,8 +45,12 @@ beside it, two line ends on neighbouring tracks with their corners 18 nm
 apart. The router ended at 0 violations and its own checker marks them on
 the same layout. The ECO now ends with a step that runs that checker and
 routes the nets beside a trunk that it marks again, in the router's
-incremental mode, around the held trunks (`flow/eco_clean.tcl`); its first
-run, r16, has not finished. The project's scripts all pass on r15: the
+incremental mode, around the held trunks (`flow/eco_clean.tcl` and
+`flow/eco_clean_route.tcl`). In its first tries, r16, the checker named
+exactly `signoff`'s 14 nets, but the router, run in the same session,
+stopped on access points three times (once after routing to 0); the step
+now routes in a session of its own, as the ECO's repair and routing do,
+and that version has not run. The project's scripts all pass on r15: the
 rule report is clean (no trunk shape below M6 away from a pin), and the
 clock tree is within its limits at every corner (327.5 ps and 61.8 ps at
 SS). Each open item is a row of `signoff/pending`.
@@ -153,14 +157,17 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   router laid beside it. The router ended at 0 and its checker marks them
   on the same layout; why its iterations pass them was not found. The
   ECO's new last step routes the marked nets again around the held
-  trunks (`flow/eco_clean.tcl`); its first run, r16, with finishing and
-  `signoff`, had not finished at this commit. r15 had already taken away
-  r14's 66 markers from trunks held without their patches.
+  trunks; its tries in one session (r16) named the right 14 nets and
+  stopped on access points, and the version that routes in a session of
+  its own has not run (about 45 min, then finishing and `signoff`). r15
+  had already taken away r14's 66 markers from trunks held without their
+  patches.
 - The ECO's routing goes over every net (89 min on r15). The router's
   incremental mode counted 1.6 million violations in its first iteration
   on the ECO's repair database (r12a); on r15's routed and fixed database
-  it kept every other net and ended its first iteration at 115, which is
-  what the new last step uses. Why the repair database differs was not
+  it kept every other net and ended its first iteration at 115 (r16's
+  first try, 0 after six iterations), which is what the new last step
+  uses. Why the repair database differs was not
   found.
 - Class 7 (compare and branch) fuses with the fused slot writing the
   producer's destination, because a branch writes no register. This
