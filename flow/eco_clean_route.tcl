@@ -31,5 +31,5 @@ if {[llength $names]} {
 if {![design_is_routed]} {
   error "eco clean route: nets left unrouted"
 }
-# What is left is counted by sign-off's routing check on the final layout.
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# What is left beside the trunks is mended by flow/eco_corner.tcl.
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_clean_route.odb

@@ -149,12 +149,16 @@ step eco_fix "$dont_use_common" "RUN_SCRIPT=$root/flow/eco_fix.tcl RUN_LOG_NAME_
 step eco_clean "$dont_use_common" "RUN_SCRIPT=$root/flow/eco_clean.tcl RUN_LOG_NAME_STEM=5_2_eco_clean run" \
   "5_2_eco_clean.odb 5_2_eco_clean_nets.txt" "$detail_inputs flow/eco.tcl flow/eco_route.tcl flow/wires.tcl flow/trunk_restore.tcl flow/eco_fix.tcl flow/eco_clean.tcl"
 step eco_clean_route "$dont_use_common" "RUN_SCRIPT=$root/flow/eco_clean_route.tcl RUN_LOG_NAME_STEM=5_2_eco_clean_route run" \
-  5_2_route.odb "$detail_inputs flow/eco.tcl flow/eco_route.tcl flow/wires.tcl flow/trunk_restore.tcl flow/eco_fix.tcl flow/eco_clean.tcl flow/eco_clean_route.tcl"
+  5_2_eco_clean_route.odb "$detail_inputs flow/eco.tcl flow/eco_route.tcl flow/wires.tcl flow/trunk_restore.tcl flow/eco_fix.tcl flow/eco_clean.tcl flow/eco_clean_route.tcl"
+# The router's patches that still face a trunk's corner, left out or moved
+eco_inputs="$detail_inputs flow/eco.tcl flow/eco_route.tcl flow/wires.tcl flow/trunk_restore.tcl flow/eco_fix.tcl flow/eco_clean.tcl flow/eco_clean_route.tcl flow/wire_edit.tcl flow/drc_check.tcl flow/eco_corner.tcl"
+step eco_corner "$dont_use_common" "RUN_SCRIPT=$root/flow/eco_corner.tcl RUN_LOG_NAME_STEM=5_2_eco_corner run" \
+  5_2_route.odb "$eco_inputs"
 [ "$target" = eco ] && exit 0
 
 step final "$dont_use_common" \
   "do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
-  "6_final.odb 6_final.def 6_final.v 6_final.gds" "$detail_inputs flow/eco.tcl flow/eco_route.tcl flow/wires.tcl flow/trunk_restore.tcl flow/eco_fix.tcl flow/eco_clean.tcl flow/eco_clean_route.tcl flow/final.tcl"
+  "6_final.odb 6_final.def 6_final.v 6_final.gds" "$eco_inputs flow/final.tcl"
 [ "$target" = final ] && exit 0
 
 echo "flow: unknown stage $target" >&2
