@@ -42,7 +42,9 @@ before_step=
 step() {
   local name=$1 dont_use=$2 targets=$3 outputs=$4 inputs=$5
   local key out
-  key=$( (echo "$name $dont_use $targets $tools $previous"; for file in $inputs; do echo "$file"; cat "$file"; done) | sha256sum | cut -c1-64)
+  # The checkout's own path is left out of the key, so that a clone
+  # elsewhere finds the steps of the same files up to date.
+  key=$( (echo "$name $dont_use ${targets//$root\//} $tools $previous"; for file in $inputs; do echo "$file"; cat "$file"; done) | sha256sum | cut -c1-64)
   local missing=0
   for file in $outputs; do
     [ -s "$results/$file" ] || missing=1
