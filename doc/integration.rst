@@ -10,9 +10,9 @@ resets and test controls, feed its supply pins and respect the port budgets.
 The behaviour at the ports is specified in "mof: ports, registers and
 behaviour", and the floorplan and clocking in "mof: implementation plan".
 
-The block is not signed off yet. Until it is, the views are written from the
-best routed database, at present that of run r14, and the README names
-its open items.
+The views are written from the signed-off database, that of run r17
+(SIGNOFF PASS of ``make signoff`` from a clean checkout of commit
+b159940); the README names what is still open.
 
 Views
 =====
@@ -86,7 +86,7 @@ The pin order file ``handoff/mof_pin_order.csv`` gives each signal port
 with its edge, its order along the edge, its direction, layer, centre and
 size, for the core's floorplan. It is generated from the final database by
 ``scripts/pin_order.sh`` (``make pin-order RUN=name``) and committed with the
-name of the run it came from, at present run r14. ``make handoff`` writes
+name of the run it came from, at present run r17. ``make handoff`` writes
 the views and fails unless the committed file is what the final database
 gives. The generator also fails where a port lies on another edge than its
 group below.
@@ -123,7 +123,7 @@ group below.
 
 The pins of an edge are spread evenly along it, and the side pins use only
 M6 tracks that are not reserved. Decode lane k and rename slot k sit at
-about the same height on opposite edges (in run r14, ``dec_valid[7]`` at
+about the same height on opposite edges (in run r17, ``dec_valid[7]`` at
 y = 160.6 um and ``ren_valid[7]`` at 160.1 um). In the core, decode should
 stand west of the block and rename east of it. The south edge faces the
 branch unit, the APB fabric and the clock and test distribution.
@@ -157,7 +157,7 @@ Power
 
 The block's supply pins are ``VDD`` and ``VSS`` on M9, vertical straps 1.6
 um wide at a pitch of 6.4 um for each net, the two nets alternating at 3.2
-um. In run r14 each net has 18 straps, from y = 2.151 um to 184.149 um,
+um. In run r17 each net has 18 straps, from y = 2.151 um to 184.149 um,
 starting with ``VSS`` at x = 2.252 um. M8 carries horizontal straps of the
 same size inside the block, and M1 and M2 rails and stacked vias reach the
 cells and the macros' M4 supply pins, as described in "mof: implementation
@@ -172,7 +172,7 @@ The block's static drop budget is 2% of the supply on each rail, from the M9
 pins to the cells and macros, with the macros taken at 1.2 mW each. In the
 chip this drop adds to the drop of the chip's grid from the bumps to the M9
 pins, and the chip's grid may take only what its total budget leaves after
-the block's 2%. Measured by ``signoff`` on the block alone, run r14 drops
+the block's 2%. Measured by ``signoff`` on the block alone, run r17 drops
 1.10% on ``VDD`` and 1.13% on ``VSS``.
 
 Clocks and resets
@@ -275,15 +275,15 @@ included. Each input lands on a register and each output comes from one, and
 no path runs through the block from port to port. ``scan_en`` and
 ``test_mode`` must be held at 0 in mission mode.
 
-On run r14 ``signoff`` passes its checks of these budgets, drivers and
+On run r17 ``signoff`` passes its checks of these budgets, drivers and
 loads and of the clock arrival at the port registers, and setup is met by
-5.3 ps at SS over every path of the block, ports included.
+6.3 ps at SS over every path of the block, ports included.
 
 Clock latency and hold
 ======================
 
 The block's tree must keep its insertion delay at most 350 ps and its skew
-at most 80 ps at every corner. The routed tree of run r14 is within both.
+at most 80 ps at every corner. The routed tree of run r17 is within both.
 The figures below are measured from the ``clk`` pin to the 9,225
 flip-flops and the 32 macro clock pins, with the parasitics of the routing.
 
@@ -296,16 +296,16 @@ flip-flops and the 32 macro clock pins, with the parasitics of the routing.
      - Skew
    * - SS
      - 327.5 ps
-     - 289.4 ps
-     - 62.4 ps
+     - 289.6 ps
+     - 61.8 ps
    * - TT
-     - 248.3 ps
-     - 216.5 ps
-     - 50.7 ps
+     - 248.4 ps
+     - 216.6 ps
+     - 50.3 ps
    * - FF
-     - 206.0 ps
-     - 177.2 ps
-     - 45.3 ps
+     - 206.1 ps
+     - 177.3 ps
+     - 44.9 ps
 
 The port delays count from the mean arrival, so the core balances its
 decode and rename registers to it. The top's tree must clock the block's
@@ -317,8 +317,8 @@ latency is given by the models only.
 
 Each input has a minimum delay of 0. The block is therefore repaired for
 hold against a signal that changes at the mean clock arrival of its
-registers. On run r14 ``signoff`` met hold in both modes by 6.1 ps at FF,
-11.4 ps at TT and 20.9 ps at SS, with the worst path at FF inside the
+registers. On run r17 ``signoff`` met hold in both modes by 6.3 ps at FF,
+12.1 ps at TT and 20.4 ps at SS, with the worst path at FF inside the
 block. Flat timing of a chip reads hold inside a hardened block 4 to 6 ps
 worse than the block's own timing, so the flow's ECO repairs hold with a
 margin of 10 ps, and its fixes after routing take back a threshold-voltage
@@ -332,7 +332,7 @@ Test
 
 Eight scan chains run from ``scan_in[c]`` to ``scan_out[c]``. They are
 stitched by location after placement, within 5% of each other in length
-(1,165 or 1,164 flip-flops each in run r14). The ``pclk`` flip-flops lead
+(1,165 or 1,164 flip-flops each in run r17). The ``pclk`` flip-flops lead
 one chain and hand over to its ``clk`` part through a lockup latch. The scan
 flip-flops have an inverting output only, so every stage of a chain inverts.
 The flow writes the order of each chain to its scan chain report.
@@ -374,9 +374,7 @@ What is not checked
 No chip-level placement, route or grid has read the abstract yet, so
 access to the pins under the M5 obstruction and the joining of the M9
 straps are untried. The views carry the block's state of the run they were
-written from, misses included. On r14 these are 66 markers of the
-routing check and 4 DRC markers of M3 corner-to-corner spacing, each
-between a clock trunk and a net beside it. DRC was drawn on 46 of the 228
-windows only.
+written from. On r17 ``signoff`` finds no routing or DRC marker, but
+DRC was drawn on 46 of the 228 windows only.
 The rule report is clean: no clock trunk shape below M6 away from pins, no
 metal on a reserved track, and the padding is kept.

@@ -215,3 +215,15 @@ included). Records with the details are beside this file.
        point; 102 metal-spacing violations at the trunks' roots, stopped
      - 
      - r15_trunks_restored.rst
+   * - r17 nets beside the trunks routed again, the router's patches mended
+     - r15's ECO database, flow of b159940 (0574a8b to b159940)
+     - sign-off
+     - +6.3 (signoff, SS)
+     - 
+     - +6.3 (signoff, FF)
+     - 0
+     - router 115, 9, 8, 1, 1, 0 (14 nets, incremental); sign-off before
+       the patches were mended: 6 routing markers, DRC M2.S.6 1 and
+       M3.S.6 1; patches: 2 left out, 4 lengthened; sign-off: routing and DRC clean; SIGNOFF PASS
+     - 10,087
+     - r17_corner_patches.rst

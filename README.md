@@ -17,54 +17,48 @@ merge brown, other logic grey.
 
 ## Status
 
-The block is **not signed off**. The RTL was frozen at commit 9679dfb
-(`WINDOW_DEPTH` 16). One change followed, from a failing test: below a
-depth of 14 the window refill now takes back every entry that the walk
-frees (commit c939e0e, design review rows T1 and T2). At depth 16 it is
-proved equivalent to the frozen RTL (`make equivalence`), and the flow's
-synthesis of it gives the same database, so the frozen netlist stands.
+The block is **signed off**: `make signoff` from a clean checkout of
+commit b159940 gave SIGNOFF PASS, and every project check passed
+(`runs/r17_corner_patches.rst`). Release 1.0 is not yet recorded; see
+Release below.
 
-The last block taken to GDS and through the whole `signoff` run is run
-r15 (netlist of the frozen RTL, placement of r10, r14's clock tree,
-trunk step and routing, flow of commit cdc2f94 from the ECO's routing on;
-`runs/r15_trunks_restored.rst`). Its ECO routing now restores the clock
-trunks' wiring, the router's minimum-area patches included, before it
-holds them; that took the routing markers from r14's 66 to 14.
+The RTL was frozen at commit 9679dfb (`WINDOW_DEPTH` 16). One change
+followed, from a failing test: below a depth of 14 the window refill now
+takes back every entry that the walk frees (commit c939e0e, design review
+rows T1 and T2). At depth 16 it is proved equivalent to the frozen RTL
+(`make equivalence`), and the flow's synthesis of it gives the same
+database, so the frozen netlist stands.
 
-`signoff` gave SIGNOFF FAIL, with routing and DRC failed and every other
-check passed. Setup at SS is met by 6.2 ps and hold by 6.3 ps at FF (12.1
-at TT, 20.4 at SS), which leaves the 4 to 6 ps that flat chip timing reads
-worse inside a block. Slew, capacitance, static IR drop (VDD 1.10%, VSS
-1.13%), LVS, clocks, gate-level simulation (22 of 22), equivalence,
-constraints and power pass. Routing fails on 14 markers of the router's
-own checker, all corner-to-corner spacing (M2 2, M3 11, M4 1), and DRC on
-5 (M2.S.6 1, M3.S.6 4) on the 46 of 228 windows that `signoff` draws; each
-DRC marker is also a routing marker. Each lies between a clock trunk, held
-as fixed wiring while the router ran, and a net that the router laid
-beside it, two line ends on neighbouring tracks with their corners 18 nm
-apart. The router ended at 0 violations and its own checker marks them on
-the same layout. The ECO now ends with a step that runs that checker and
-routes the nets beside a trunk that it marks again, in the router's
-incremental mode, around the held trunks (`flow/eco_clean.tcl` and
-`flow/eco_clean_route.tcl`). In its first tries, r16, the checker named
-exactly `signoff`'s 14 nets, but the router, run in the same session,
-stopped on access points three times (once after routing to 0); the step
-now routes in a session of its own, as the ECO's repair and routing do,
-and that version has not run. The project's scripts all pass on r15: the
-rule report is clean (no trunk shape below M6 away from a pin), and the
-clock tree is within its limits at every corner (327.5 ps and 61.8 ps at
-SS). Each open item is a row of `signoff/pending`.
+The signed-off layout is run r17: netlist of the frozen RTL, placement of
+r10, r14's clock tree, trunk step and routing, r15's ECO (repair, routing
+with the trunks' wiring restored, fixes without routing), then the ECO's
+last steps of commit b159940. The router's checker had marked 14
+corner-to-corner spacings on r15, each between a clock trunk held during
+routing and a net beside it. The nets beside the trunks were routed again
+in the router's incremental mode (115 ... 0 in six iterations), which left
+6; in each, a patch of the router's on the other net's via landing faced
+the trunk's corner across less than 20 nm. A last ECO step
+(`flow/eco_corner.tcl`) left out 2 of those patches and lengthened 4 past
+the trunk's corner, each checked again by the router's checker around its
+place. `signoff` then found no routing marker and no DRC marker.
 
-Run r14 (`runs/r14_full_run.rst`) left 66 routing markers and 4 DRC
-markers, from trunks held without their patches. Before it, run r12b
-(`runs/r12_eco_reroute.rst`) left 145 routing markers and 5 DRC markers at
-the trunks' patches, 1,654 trunk shapes below
-M6 and hold at +0.1 ps at FF. The trunk step of r14 was first tried alone
-in run r13 (`runs/r13_trunk_stacks.rst`).
+Setup at SS is met by 6.3 ps and hold by 6.3 ps at FF (12.1 at TT, 20.4
+at SS), which leaves the 4 to 6 ps that flat chip timing reads worse
+inside a block. Slew, capacitance, static IR drop (VDD 1.10%, VSS 1.13%),
+LVS, clocks, gate-level simulation (22 of 22), equivalence, constraints
+and power pass. The rule report is clean (no trunk shape below M6 away
+from a pin), and the clock tree is within its limits at every corner
+(327.5 ps and 61.8 ps at SS). `signoff/pending` is empty.
+
+Run r15 (`runs/r15_trunks_restored.rst`) left the 14 routing markers and 5
+DRC markers; run r14 (`runs/r14_full_run.rst`) 66 and 4, from trunks held
+without their patches; run r12b (`runs/r12_eco_reroute.rst`) 145 and 5,
+1,654 trunk shapes below M6 and hold at +0.1 ps at FF. The trunk step of
+r14 was first tried alone in run r13 (`runs/r13_trunk_stacks.rst`).
 
 ![routed layout](runs/mof_routed.png)
 
-Routed layout of run r15, M2 to M7.
+Routed layout of run r17 (commit b159940), M2 to M7.
 
 The 48% starting utilization of the frozen RTL gives a die of
 117.901 um by 186.242 um (21,958.1 um2), with the core 113.832 um by
@@ -77,24 +71,24 @@ The 48% starting utilization of the frozen RTL gives a die of
 | latency, buffer empty | at most 10 cycles | 7 | bench `workload`, c939e0e |
 | throughput at depths 12 to 20 | 8,000 in and out | 8,000 in and 8,000 out at every depth from 12 to 20 (frozen RTL: 7,903 in at 12) | `make throughput` and `scripts/throughput_depths.sh 13 ... 19`, c939e0e |
 | bench runs, RTL | all pass | 11 of 11 | `make bench`, b777f6c |
-| gate-level runs, routed netlist | all pass | 22 of 22 | `signoff` on r15, cdc2f94 |
+| gate-level runs, routed netlist | all pass | 22 of 22 | `make signoff` on r17, b159940 |
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches | `make coverage`, c939e0e |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20; the four survivors proved equivalent | `make mutants`, c939e0e; `make mutant-proofs`, cff90d9 |
-| scan chains | 8 within 5% | 1,165 or 1,164 flip-flops each, one lockup latch; shift simulation passes on the final netlist | `scripts/scan_shift.sh` on r15, cdc2f94 |
+| scan chains | 8 within 5% | 1,165 or 1,164 flip-flops each, one lockup latch; shift simulation passes on the final netlist | `scripts/scan_shift.sh` in `make signoff` on r17, b159940 |
 | placed instances (no fill, decap, tap or macro) | the measured size; about 50,000 was first estimated | 65,621 (r10), 65,833 (r09); 77,307 cells routed (r09) | r10, d4e3163; r09, 7b6f250 |
 | setup slack at SS after placement | about -55 ps | -5.5 ps, 4 endpoints, after `repair_design` | r10, d4e3163 |
-| clock insertion and skew at SS | at most 350 ps, 80 ps | final layout: 327.5 ps and 61.8 ps at SS, 248.4 and 50.3 at TT, 206.1 and 44.9 at FF (r14: 327.5 and 62.4 at SS; r09: 373.3, 101.0) | `scripts/clock_tree_report.sh` on r15, cdc2f94 |
+| clock insertion and skew at SS | at most 350 ps, 80 ps | final layout: 327.5 ps and 61.8 ps at SS, 248.4 and 50.3 at TT, 206.1 and 44.9 at FF (r14: 327.5 and 62.4 at SS; r09: 373.3, 101.0) | `scripts/clock_tree_report.sh` in `make signoff` on r17, b159940 |
 | global route overflow | none | none, after eleven rip-up iterations | r14, 7f43a69 |
-| detailed route | no violation | the router: none (r14: 38,144, 10,285, 9,347, 434, 30, 5, 5, 0 in 91 min; r15's ECO routing 38,670 ... 0 in nine iterations, 89 min, 12 threads); sign-off's routing check: 14 corner-spacing markers, each between a trunk and another net (r14: 66; r12b: 145) | r14, 7f43a69; r15, cdc2f94 |
-| setup at SS, `func` | 0 ps | +6.2 ps (r14: +5.3 ps; r12: -13.8 ps on 11 endpoints; r09: -123.6 ps) | `signoff` on r15, cdc2f94 |
-| hold at FF, `func` and `shift` | 0 ps | +6.3 ps at FF, +12.1 at TT, +20.4 at SS (r14: +6.1 ps at FF; r12b: +0.1 ps; r09: -18.3 ps) | `signoff` on r15, cdc2f94 |
-| shift setup | 0 ps | +1,039.2 ps at SS (r09, before the scan ports were put on their chains' clocks: -4.27 ns at `scan_in[6]`) | `signoff` on r15, cdc2f94 |
-| static IR drop | at most 2% | VDD 1.10%, VSS 1.13% (r09: 4.23%, 3.26%) | `signoff` on r15, cdc2f94 |
-| slew and capacitance | the cells' limits | none over (r12: 2 pins at 0.3209 and 0.3202 ns; r09: 193) | `signoff` on r15, cdc2f94 |
-| DRC and LVS | clean | DRC: M2.S.6 1 and M3.S.6 4 on the 46 of 228 windows drawn, each on a corner-spacing marker of the routing check (r14: M3.S.6 4; r12b: 5); LVS passes | `signoff` on r15, cdc2f94 |
-| rule report | clean | clean: no clock trunk shape below M6 away from pins (r12b: 1,654; r09: 17,182), padding and reserved tracks clean | `scripts/rule_report.sh` on r15, cdc2f94 |
+| detailed route | no violation | sign-off's routing check: 0 violations, 0 opens, 0 shorts (r15: 14 corner-spacing markers, each between a trunk and another net; r14: 66; r12b: 145); the router: r14 38,144 ... 0 in 91 min, r15's ECO routing 38,670 ... 0 in nine iterations, r17's routing of 14 nets 115 ... 0 in six | `make signoff` on r17, b159940; r14, 7f43a69; r15, cdc2f94 |
+| setup at SS, `func` | 0 ps | +6.3 ps (r15: +6.2 ps; r14: +5.3 ps; r12: -13.8 ps on 11 endpoints; r09: -123.6 ps) | `make signoff` on r17, b159940 |
+| hold at FF, `func` and `shift` | 0 ps | +6.3 ps at FF, +12.1 at TT, +20.4 at SS (r14: +6.1 ps at FF; r12b: +0.1 ps; r09: -18.3 ps) | `make signoff` on r17, b159940 |
+| shift setup | 0 ps | +1,039.2 ps at SS (r09, before the scan ports were put on their chains' clocks: -4.27 ns at `scan_in[6]`) | `make signoff` on r17, b159940 |
+| static IR drop | at most 2% | VDD 1.10%, VSS 1.13% (r09: 4.23%, 3.26%) | `make signoff` on r17, b159940 |
+| slew and capacitance | the cells' limits | none over (r12: 2 pins at 0.3209 and 0.3202 ns; r09: 193) | `make signoff` on r17, b159940 |
+| DRC and LVS | clean | DRC: no marker on the 46 of 228 windows drawn (r15: M2.S.6 1 and M3.S.6 4, each on a corner-spacing marker of the routing check); LVS passes | `make signoff` on r17, b159940 |
+| rule report | clean | clean: no clock trunk shape below M6 away from pins (r12b: 1,654; r09: 17,182), padding and reserved tracks clean | `scripts/rule_report.sh` in `make signoff` on r17, b159940 |
 | starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r10, d4e3163 |
-| SLVT share | at most 25% | 10.9% of 72,615 cells, final layout | `scripts/vt_mix.sh` on r15, cdc2f94 |
+| SLVT share | at most 25% | 10.9% of 72,615 cells, final layout | `scripts/vt_mix.sh` in `make signoff` on r17, b159940 |
 
 The run table and the records of each run are in `runs/`.
 
@@ -128,53 +122,53 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   block starts at lane 1 (bench run `reach`, `make throughput`).
 - Constraints for the `func` and `shift` modes, with the scan ports on
   their chain's clock and `clk` and `pclk` synchronous in shift; `signoff`
-  sdc, constrained and exceptions pass on r15.
+  sdc, constrained and exceptions pass on r17.
 - Floorplan, macro columns with channels, pins by side, power grid on M8
   and M9, padding of cells with six or more signal pins, reserved M6 and
   M7 tracks, scan flip-flops; the floorplan check passes.
 - Eight scan chains stitched by location before the clock tree, with a
   lockup latch between the `pclk` and `clk` flip-flops.
 - Global routing without overflow (r10, r14).
-- Detailed routing to the router's own end with no violation and no
-  antenna violation (r10, nine iterations; r14, eight, and its ECO
-  routing, eight; r15's ECO routing, nine).
-- Timing and electrical: setup at SS (+6.2 ps), hold at every corner in
+- Detailed routing with no violation of the router's checker, no DRC
+  marker and no antenna violation: `signoff` routing and drc pass on
+  r17, after the nets beside the trunks were routed again and the
+  router's patches facing a trunk's corner were mended (r15's 14
+  corner-spacing markers).
+- Timing and electrical: setup at SS (+6.3 ps), hold at every corner in
   both modes (+6.3 ps at FF, with the margin for flat chip timing), slew
-  and capacitance met by `signoff` on r15, after the ECO stage and its
+  and capacitance met by `signoff` on r17, after the ECO stage and its
   fixes without routing.
-- Static IR drop by `signoff` (VDD 1.10%, VSS 1.13% on r15), LVS,
+- Static IR drop by `signoff` (VDD 1.10%, VSS 1.13% on r17), LVS,
   clocks, gate-level simulation of the final netlist and equivalence.
 - Clock tree on the final layout within 350 ps and 80 ps at SS, TT and FF.
-- The clock trunk rule: the rule report on r15's final layout is clean.
+- The clock trunk rule: the rule report on r17's final layout is clean.
+- SIGNOFF PASS of `make signoff` from a clean checkout (b159940).
 - Hand-off: views (`make views`), pin order file checked against the
   final database (`make handoff`), integration notes.
 
 ### Open
 
-- Routing (14 markers of the router's own checker, all corner-to-corner
-  spacing) and DRC (M2.S.6 1, M3.S.6 4 on the 46 windows drawn) on r15,
-  each between a clock trunk held during routing and a net that the
-  router laid beside it. The router ended at 0 and its checker marks them
-  on the same layout; why its iterations pass them was not found. The
-  ECO's new last step routes the marked nets again around the held
-  trunks; its tries in one session (r16) named the right 14 nets and
-  stopped on access points, and the version that routes in a session of
-  its own has not run (about 45 min, then finishing and `signoff`). r15
-  had already taken away r14's 66 markers from trunks held without their
-  patches.
+- Why the router's iterations pass corner spacings that its own checker
+  marks beside the held trunks was not found; the last ECO step mends
+  them after routing (`flow/eco_corner.tcl`). Its checker, run on a
+  written database in a session of its own, also marks about 1,140
+  places (end-of-line keep-out, metal spacing and others, between
+  ordinary nets) that `signoff`'s routing check of the same layout does
+  not; their cause was not found, and the step judges only the corner
+  spacings beside a trunk and what its own edits change.
 - The ECO's routing goes over every net (89 min on r15). The router's
   incremental mode counted 1.6 million violations in its first iteration
   on the ECO's repair database (r12a); on r15's routed and fixed database
-  it kept every other net and ended its first iteration at 115 (r16's
-  first try, 0 after six iterations), which is what the new last step
-  uses. Why the repair database differs was not
-  found.
+  it kept every other net (r17: 115 after its first iteration, 0 after
+  six). Why the repair database differs was not found.
+- DRC ran on the 46 of 228 windows that `signoff` draws; the other 182
+  were not run.
 - Class 7 (compare and branch) fuses with the fused slot writing the
   producer's destination, because a branch writes no register. This
   reading of the first fusion condition is an open question for the
   customer; the class is off after reset.
 - The test command takes longer than the 20 minutes aimed at: the last
-  landing's CI run took 2,047 s, and `.ci/run` on a clean clone of commit
+  landing's CI run took 2,028 s, and `.ci/run` on a clean clone of commit
   feb0dfd took 2,132 s with no other run on the machine (global placement
   773 s). With the checks side by side, `.ci/run` on a clean clone of commit 69360ba took
   2,309 s (38 minutes) beside a clock-tree and global-route run and a
@@ -188,14 +182,12 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   and timing-driven global placement keeps under two of its threads busy.
   Neither step can change without changing the netlist or the placement
   that the routed block rests on, so the time was not cut this round.
+- Release 1.0 is not yet recorded: its `make signoff`, `make handoff` and
+  `signoff run signoff/mof.toml --release` from a clean checkout of the
+  release commit come after this commit.
 
-- Release 1.0 is not made: it waits for SIGNOFF PASS. The hand-off
-  views and integration notes are written from r14; the views of r15 were
-  built and the pin order file checked against r15's final database
-  (`scripts/handoff_views.sh`, `scripts/pin_order.sh --check`).
-
-`signoff/pending` holds a row for each open `signoff` item, with its best
-figure and cause; the project's own scripts all pass on r15. The SDC sets no limit on clock-path slew, so the project has no
+`signoff/pending` is empty: no `signoff` item is open. The project's own
+scripts all pass on r17. The SDC sets no limit on clock-path slew, so the project has no
 clock slew script; `signoff`'s clock check holds the clock pins' slew.
 
 ## Tools
