@@ -203,3 +203,16 @@ depths 12 and 20; M6 use over the macro columns; hand-off views; pin
 order file against the final database.
 
 Not run on r17: DRC on the other 182 windows (``--seed`` draws others).
+
+Release 1.0
+===========
+
+From a clean clone of commit aef2cc9 (r17's layout, with the
+README and integration notes brought to r17): ``make signoff`` found
+every flow step up to date and gave SIGNOFF PASS with every project check
+passed (43.6 min), with the same figures as the b159940 run; ``make
+handoff`` wrote the views and found the pin order file in agreement with
+the final database; ``signoff run signoff/mof.toml --release`` gave
+``SIGNOFF PASS mof: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults`` (30.8 min).
+

@@ -19,8 +19,8 @@ merge brown, other logic grey.
 
 The block is **signed off**: `make signoff` from a clean checkout of
 commit b159940 gave SIGNOFF PASS, and every project check passed
-(`runs/r17_corner_patches.rst`). Release 1.0 is not yet recorded; see
-Release below.
+(`runs/r17_corner_patches.rst`). Release 1.0 is commit aef2cc9; see
+Release 1.0 below.
 
 The RTL was frozen at commit 9679dfb (`WINDOW_DEPTH` 16). One change
 followed, from a failing test: below a depth of 14 the window refill now
@@ -182,13 +182,39 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   and timing-driven global placement keeps under two of its threads busy.
   Neither step can change without changing the netlist or the placement
   that the routed block rests on, so the time was not cut this round.
-- Release 1.0 is not yet recorded: its `make signoff`, `make handoff` and
-  `signoff run signoff/mof.toml --release` from a clean checkout of the
-  release commit come after this commit.
 
 `signoff/pending` is empty: no `signoff` item is open. The project's own
 scripts all pass on r17. The SDC sets no limit on clock-path slew, so the project has no
 clock slew script; `signoff`'s clock check holds the clock pins' slew.
+
+## Release 1.0
+
+Release 1.0 is commit aef2cc9. From a clean checkout of that commit:
+
+- `make signoff`: every flow step up to date (the layout of the b159940
+  run), then SIGNOFF PASS (28 passed; not applicable: lock, which has nothing to
+  compare against outside the project's own folder, frozen, antenna,
+  rebuilt, levels and faults) and every project check passed, 43.6 min.
+  Its figures equal those of the b159940 run in the table above.
+- `make handoff`: the views written and the pin order file agrees with
+  the final database.
+- `signoff run signoff/mof.toml --release`: SIGNOFF PASS (28 passed;
+  not applicable: the same six), 30.8 min.
+
+It contains:
+
+- the RTL of the frozen commit 9679dfb with the refill change c939e0e
+  (`WINDOW_DEPTH` 16 proved equivalent), the reference model and bench;
+- the flow, constraints and scripts that rebuild run r17's signed-off
+  layout (`make signoff`) and its hand-off views (`make handoff`: GDS,
+  abstract LEF, netlist, SDC, Liberty and SPEF at SS, TT and FF), which
+  are built, not committed;
+- the pin order file `handoff/mof_pin_order.csv` of r17's final database;
+- the specification, implementation plan, design review and integration
+  notes (`doc/`), and the run records (`runs/`).
+
+`runs/signoff.csv` holds the figures recorded from r15; the runs of r17
+compared with them within `signoff`'s tolerances (its record check).
 
 ## Tools
 
