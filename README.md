@@ -213,8 +213,12 @@ It contains:
 - the specification, implementation plan, design review and integration
   notes (`doc/`), and the run records (`runs/`).
 
-`runs/signoff.csv` holds the figures recorded from r15; the runs of r17
-compared with them within `signoff`'s tolerances (its record check).
+The release's runs compared their figures with r15's in `runs/signoff.csv`
+within `signoff`'s tolerances (its record check). The file now holds r17's
+figures, from `signoff run signoff/mof.toml --record` in the project's own
+folder on the same layout after the release (SIGNOFF PASS, with the lock
+compared; setup slack 6.159 to 6.277 ps and wire length 757,257 to
+757,250 um against r15).
 
 ## Tools
 
