@@ -168,7 +168,8 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   reading of the first fusion condition is an open question for the
   customer; the class is off after reset.
 - The test command takes longer than the 20 minutes aimed at: the last
-  landing's CI run took 2,028 s, and `.ci/run` on a clean clone of commit
+  landing's CI run took 2,028 s, `.ci/run` on a clean clone of commit 8a221bd
+  took 1,928 s beside a `signoff` run, and on a clean clone of commit
   feb0dfd took 2,132 s with no other run on the machine (global placement
   773 s). With the checks side by side, `.ci/run` on a clean clone of commit 69360ba took
   2,309 s (38 minutes) beside a clock-tree and global-route run and a
