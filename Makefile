@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/mof.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 
-.PHONY: all test ci picture function-checks bench mutants mutant-proofs coverage throughput reset-xcheck equivalence signoff views handoff pin-order
+.PHONY: all test ci picture function-checks bench mutants mutant-proofs coverage throughput reset-xcheck equivalence signoff views handoff pin-order netlist netlist-check
 
 all: test
 
@@ -48,6 +48,15 @@ include flow/flow.mk
 # the whole sign-off: flow to GDS, signoff and the project's own checks
 signoff:
 	scripts/make_signoff.sh
+
+# the committed synthesis result (flow/netlist) written again from a fresh
+# synthesis, after a change to the RTL, the synthesis settings or the tools
+netlist:
+	scripts/netlist.sh write
+
+# a fresh synthesis compared with the committed netlist byte for byte
+netlist-check:
+	scripts/netlist.sh check
 
 # hand-off views of the final layout: GDS, LEF, Liberty, netlist, SPEF, SDC
 FLOW_FINAL = build/flow/results/asap7/mof/eco

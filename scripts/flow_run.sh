@@ -8,12 +8,16 @@ cd "$(dirname "$0")/.."
 # targets of one step depend on each other in order.
 unset MAKEFLAGS MFLAGS MAKELEVEL
 root=$(pwd)
-target=${1:?usage: flow_run.sh synth|floorplan|place|place-timing|cts|grt|trunks|route|eco|final}
+target=${1:?usage: flow_run.sh netlist|synth|floorplan|place|place-timing|cts|grt|trunks|route|eco|final}
 
-work=$root/build/flow
+# MOF_FLOW_WORK gives a run a work folder of its own (scripts/netlist.sh
+# synthesizes there); by default the flow works in build/flow.
+work=$root/${MOF_FLOW_WORK:-build/flow}
+work_home=
+[ -n "${MOF_FLOW_WORK:-}" ] && work_home="WORK_HOME=$work"
 results=$work/results/asap7/mof/base
 keys=$work/keys
-mkdir -p "$keys"
+mkdir -p "$keys" build/flow/keys
 
 # The platform sets its own list after the design's, so the list goes on the
 # command line. DFFHQx4 has no scan twin; SDF cells stay out of synthesis
@@ -58,8 +62,12 @@ step() {
     if [ -n "$before_step" ]; then
       $before_step
     fi
-    make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/config.mk" \
-      FLOW_VARIANT=$variant DONT_USE_CELLS="$dont_use" $targets
+    if [ "$name" = yosys ] && restore_netlist "$key"; then
+      echo "flow: yosys restored from the committed netlist in flow/netlist (same key)"
+    else
+      make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/config.mk" \
+        FLOW_VARIANT=$variant DONT_USE_CELLS="$dont_use" $work_home $targets
+    fi
     echo "flow: $name took $((SECONDS - start)) s"
     echo "$key" > "$keys/$name.key"
   fi
@@ -68,6 +76,37 @@ step() {
   out=$(cd "$results" && digest $outputs)
   previous="$name $out"
 }
+
+# The committed synthesis result (flow/netlist, written by scripts/netlist.sh)
+# stands for the yosys step when its key equals the step's key, which holds
+# the tools' versions, the synthesis settings, the RTL and the canonical RTLIL.
+# MOF_NETLIST=off synthesizes in every case.
+netlist=$root/flow/netlist
+restore_netlist() {
+  local key=$1 committed sha
+  [ "${MOF_NETLIST:-use}" = off ] && return 1
+  [ -f "$netlist/manifest.txt" ] || return 1
+  committed=$(sed -n 's/^yosys key: //p' "$netlist/manifest.txt")
+  if [ "$committed" != "$key" ]; then
+    echo "flow: the committed netlist has another key ($committed); synthesizing"
+    return 1
+  fi
+  mkdir -p "$results" "$reports"
+  gzip -dc "$netlist/mof_synth.v.gz" > "$results/1_2_yosys.v"
+  cp "$netlist/synth_stat.txt" "$netlist/synth_check.txt" "$reports/"
+  # as the flow's own yosys step does
+  cp constraints/mof_flow.sdc "$results/1_2_yosys.sdc"
+  for file in "$results/1_2_yosys.v" "$reports/synth_stat.txt" "$reports/synth_check.txt"; do
+    sha=$(sha256sum < "$file" | cut -c1-64)
+    if ! grep -qx "sha256 ${file##*/} $sha" "$netlist/manifest.txt"; then
+      echo "flow: ${file##*/} from flow/netlist does not match its manifest" >&2
+      rm -f "$results/1_2_yosys.v"
+      exit 1
+    fi
+  done
+  return 0
+}
+reports=$work/reports/asap7/mof/base
 
 synth_inputs="$common flow/synth.mk $rtl"
 floorplan_inputs="$common $constraints flow/floorplan.mk flow/tracks.tcl"
@@ -78,6 +117,7 @@ detail_inputs="$route_inputs flow/tracks.tcl flow/wires.tcl flow/trunks.tcl flow
 
 step canonicalize "$dont_use_synth" do-yosys-canonicalize 1_1_yosys_canonicalize.rtlil "$synth_inputs"
 step yosys "$dont_use_synth" do-yosys 1_2_yosys.v "$synth_inputs"
+[ "$target" = netlist ] && exit 0
 step synth "$dont_use_synth" do-1_synth "1_synth.odb 1_synth.sdc" "$synth_inputs $constraints"
 [ "$target" = synth ] && exit 0
 

@@ -31,7 +31,7 @@ fi
 
 # signoff on ten cores, and the project's checks in two lanes beside it
 rm -f build/make-signoff/*.status
-checks="signoff views pin_order clock_tree rule_report vt_mix column_m6 scan_shift reset_xcheck throughput"
+checks="signoff views pin_order clock_tree rule_report vt_mix column_m6 scan_shift reset_xcheck throughput netlist"
 run signoff signoff run signoff/mof.toml -j 10 --out build/signoff &
 (
   run views scripts/handoff_views.sh $final build/views
@@ -45,6 +45,7 @@ run signoff signoff run signoff/mof.toml -j 10 --out build/signoff &
   run scan_shift scripts/scan_shift.sh $final/6_final.v $reports/scan_chains.tsv
   run reset_xcheck scripts/reset_xcheck.sh
   run throughput scripts/throughput_depths.sh 12 20
+  run netlist scripts/netlist.sh check
 ) &
 wait
 
