@@ -29,9 +29,12 @@ tools=$( (openroad -version; yosys -V) 2>/dev/null | sha256sum | cut -c1-64)
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # The flow reads the RTL list of design.json and nothing else there, so a
 # change to its bench runs leaves every step as it is.
+# Written whole and then moved into place, so that a flow run beside another
+# (scripts/netlist.sh in its own folder) never reads it half written.
 python3 -c 'import json; design = json.load(open("design.json"))
 print(json.dumps({key: design.get(key) for key in ("top", "files", "inc", "flow")}, indent=1, sort_keys=True))' \
-  > build/flow/keys/design.flow.json
+  > build/flow/keys/design.flow.json.$$
+mv -f build/flow/keys/design.flow.json.$$ build/flow/keys/design.flow.json
 common="flow/config.mk build/flow/keys/design.flow.json"
 constraints="constraints/mof_func.sdc constraints/mof_flow.sdc /opt/signoff/sdc.tcl"
 
