@@ -227,3 +227,13 @@ included). Records with the details are beside this file.
        M3.S.6 1; patches: 2 left out, 4 lengthened; sign-off: routing and DRC clean; SIGNOFF PASS
      - 10,087
      - r17_corner_patches.rst
+   * - r18 test command with the committed netlist
+     - 44c373a (flow unchanged)
+     - placement (``.ci/run`` 1,374 s, was 1,928; placed database unchanged)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r18_ci_time.rst
