@@ -51,7 +51,12 @@ step() {
   local key out
   # The checkout's own path is left out of the key, so that a clone
   # elsewhere finds the steps of the same files up to date.
-  key=$( (echo "$name $dont_use ${targets//$root\//} $tools $previous"; for file in $inputs; do echo "$file"; cat "$file"; done) | sha256sum | cut -c1-64)
+  local threads_arg= threads_key=
+  if [ -n "${step_threads:-}" ]; then
+    threads_arg="NUM_CORES=$step_threads"
+    threads_key=" threads $step_threads"
+  fi
+  key=$( (echo "$name $dont_use ${targets//$root\//} $tools $previous$threads_key"; for file in $inputs; do echo "$file"; cat "$file"; done) | sha256sum | cut -c1-64)
   local missing=0
   for file in $outputs; do
     [ -s "$results/$file" ] || missing=1
@@ -69,7 +74,7 @@ step() {
       echo "flow: yosys restored from the committed netlist in flow/netlist (same key)"
     else
       make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/config.mk" \
-        FLOW_VARIANT=$variant DONT_USE_CELLS="$dont_use" $work_home $targets
+        FLOW_VARIANT=$variant DONT_USE_CELLS="$dont_use" $work_home $threads_arg $targets
     fi
     echo "flow: $name took $((SECONDS - start)) s"
     echo "$key" > "$keys/$name.key"
@@ -118,13 +123,19 @@ cts_inputs="$place_inputs flow/cts.mk flow/pre_cts.tcl flow/scan_stitch.tcl flow
 route_inputs="$cts_inputs flow/route.mk flow/pre_grt.tcl"
 detail_inputs="$route_inputs flow/tracks.tcl flow/wires.tcl flow/trunks.tcl flow/trunk_stacks.tcl flow/trunk_stack_route.tcl flow/trunk_taps.tcl flow/route_trunks.tcl flow/detail_route.tcl"
 
+# Floorplan repair, global placement, repair and detailed placement, the
+# longest steps of the test command, run on 14 threads instead of the
+# flow's 8: at 8 and at 14 each wrote the same database, byte for byte
+# (runs/r18_ci_time.rst). The count is part of their keys.
+place_threads=14
+
 step canonicalize "$dont_use_synth" do-yosys-canonicalize 1_1_yosys_canonicalize.rtlil "$synth_inputs"
 step yosys "$dont_use_synth" do-yosys 1_2_yosys.v "$synth_inputs"
 [ "$target" = netlist ] && exit 0
 step synth "$dont_use_synth" do-1_synth "1_synth.odb 1_synth.sdc" "$synth_inputs $constraints"
 [ "$target" = synth ] && exit 0
 
-step floorplan "$dont_use_common" do-2_1_floorplan "2_1_floorplan.odb 2_1_floorplan.sdc" \
+step_threads=$place_threads step floorplan "$dont_use_common" do-2_1_floorplan "2_1_floorplan.odb 2_1_floorplan.sdc" \
   "$floorplan_inputs flow/pins.tcl flow/scan_swap.tcl"
 step macros "$dont_use_common" do-2_2_floorplan_macro 2_2_floorplan_macro.odb "$floorplan_inputs flow/macros.tcl"
 step tapcell "$dont_use_common" do-2_3_floorplan_tapcell 2_3_floorplan_tapcell.odb "$floorplan_inputs"
@@ -134,9 +145,9 @@ step pdn "$dont_use_common" "do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.
 
 step global_place_skip_io "$dont_use_common" do-3_1_place_gp_skip_io 3_1_place_gp_skip_io.odb "$place_inputs"
 step pin_place "$dont_use_common" do-3_2_place_iop 3_2_place_iop.odb "$place_inputs"
-step global_place "$dont_use_common" do-3_3_place_gp 3_3_place_gp.odb "$place_inputs"
-step repair "$dont_use_common" do-3_4_place_resized 3_4_place_resized.odb "$place_inputs"
-step detail_place "$dont_use_common" "do-3_5_place_dp do-3_place do-3_place.sdc" "3_place.odb 3_place.sdc" "$place_inputs"
+step_threads=$place_threads step global_place "$dont_use_common" do-3_3_place_gp 3_3_place_gp.odb "$place_inputs"
+step_threads=$place_threads step repair "$dont_use_common" do-3_4_place_resized 3_4_place_resized.odb "$place_inputs"
+step_threads=$place_threads step detail_place "$dont_use_common" "do-3_5_place_dp do-3_place do-3_place.sdc" "3_place.odb 3_place.sdc" "$place_inputs"
 [ "$target" = place ] && exit 0
 
 # Timing repair after placement is a trial stage of its own: the clock

@@ -247,10 +247,11 @@ test command synthesizes, which takes about ten minutes more.
 `make netlist-check`, one of the checks of `make signoff`, synthesizes
 again in a folder of its own and fails unless the result equals the
 committed netlist byte for byte. Timing-driven global placement then sets
-the length of the run: it keeps under two of its 8 threads busy, and its
-settings and thread count stay as they are, because the placement that the
-signed-off layout rests on repeats exactly only with them
-(`runs/r18_ci_time.rst`).
+the length of the run. It and the floorplan's repair, the repair after
+placement and detailed placement run on 14 threads, at which each wrote
+the same database, byte for byte, as on the flow's 8; their settings stay
+as they are, because the placement that the signed-off layout rests on
+repeats exactly only with them (`runs/r18_ci_time.rst`).
 
 `make signoff` rebuilds the block to GDS (every step whose inputs changed),
 then runs the whole `signoff` on ten cores and, beside it in two lanes,
@@ -284,7 +285,8 @@ them fails.
 
 `build/` holds every result; a flow step runs again only when the content
 of its inputs changes. Flow runs use 8 threads, at which they repeat
-exactly, and detailed routing, which runs alone, 12.
+exactly; the floorplan's repair, global placement, repair and detailed
+placement 14, and detailed routing, which runs alone, 12.
 
 ## Layout of the repository
 
