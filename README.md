@@ -170,12 +170,13 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   reading of the first fusion condition is an open question for the
   customer; the class is off after reset.
 - The test command takes longer than the 20 minutes aimed at: `.ci/run`
-  on a clean clone of commit 44c373a, alone on the machine, passed in
-  1,374 s (22.9 minutes; 8a221bd: 1,928 s beside a `signoff` run), now
-  that synthesis comes from the committed netlist. Timing-driven global
-  placement (735 s) and the `signoff` checks of the constraints on the
-  placed database (about 170 s, side by side) are most of what is left.
-  Global placement cannot change without changing the placement that the
+  on a clean clone of commit 288de59, alone on the machine, passed in
+  1,296 s (21.6 minutes; 8a221bd: 1,928 s beside a `signoff` run), with
+  synthesis from the committed netlist and the placement steps on 14
+  threads. Timing-driven global placement (676 s, most of it on one
+  thread) and `signoff`'s checks of the constraints on the placed
+  database (about 150 s, side by side) are most of what is left. Global
+  placement cannot change without changing the placement that the
   signed-off layout rests on, and the checks read the placed database
   (`runs/r18_ci_time.rst`).
 
