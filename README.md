@@ -19,9 +19,11 @@ merge brown, other logic grey.
 
 The block is **signed off**: `make signoff` from a clean checkout of
 commit b159940 gave SIGNOFF PASS, and every project check passed
-(`runs/r17_corner_patches.rst`). From a clean checkout of commit 44c373a,
-which adds the netlist check, it gave SIGNOFF PASS again with every
-project check passed (flow steps up to date, 2,126 s; same figures). Release 1.0 is commit aef2cc9; see
+(`runs/r17_corner_patches.rst`). From clean checkouts of commit 44c373a,
+which adds the netlist check, and of commit 288de59, which runs the
+placement steps on 14 threads, it gave SIGNOFF PASS again with every
+project check passed (flow steps up to date; 2,126 s and 2,361 s; same
+figures). Release 1.0 is commit aef2cc9; see
 Release 1.0 below.
 
 The RTL was frozen at commit 9679dfb (`WINDOW_DEPTH` 16). One change
@@ -144,7 +146,7 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   clocks, gate-level simulation of the final netlist and equivalence.
 - Clock tree on the final layout within 350 ps and 80 ps at SS, TT and FF.
 - The clock trunk rule: the rule report on r17's final layout is clean.
-- SIGNOFF PASS of `make signoff` from a clean checkout (b159940, and 44c373a with the netlist check).
+- SIGNOFF PASS of `make signoff` from a clean checkout (b159940, and 44c373a and 288de59 with the netlist check).
 - Hand-off: views (`make views`), pin order file checked against the
   final database (`make handoff`), integration notes.
 
