@@ -202,7 +202,22 @@ padding clean); Vt mix SLVT 10.9% of 72,615 cells; scan shift (chains of
 depths 12 and 20; M6 use over the macro columns; hand-off views; pin
 order file against the final database.
 
-Not run on r17: DRC on the other 182 windows (``--seed`` draws others).
+DRC on other draws of windows
+-----------------------------
+
+``signoff``'s DRC draws 46 of the die's 228 windows. On r17's final
+layout (the same final database, every flow step up to date, after
+``make signoff`` of commit 288de59), ``signoff run signoff/mof.toml
+--only drc --seed S -j 3 --out build/drc-seedS`` for S = 2 to 15, each
+gave::
+
+   PASS  drc          3 of 3 items passed
+
+with 0 violations (markers in the stock rules that ``signoff`` does not
+judge: 25,697 to 29,595 a draw). With ``make signoff``'s own draw they
+ran 199 distinct windows of 228 (``scripts/drc_windows.py``, which counts
+the windows of each run's clipped GDS files). The other 29 windows were
+not run.
 
 Release 1.0
 ===========

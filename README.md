@@ -89,7 +89,7 @@ The 48% starting utilization of the frozen RTL gives a die of
 | shift setup | 0 ps | +1,039.2 ps at SS (r09, before the scan ports were put on their chains' clocks: -4.27 ns at `scan_in[6]`) | `make signoff` on r17, b159940 |
 | static IR drop | at most 2% | VDD 1.10%, VSS 1.13% (r09: 4.23%, 3.26%) | `make signoff` on r17, b159940 |
 | slew and capacitance | the cells' limits | none over (r12: 2 pins at 0.3209 and 0.3202 ns; r09: 193) | `make signoff` on r17, b159940 |
-| DRC and LVS | clean | DRC: no marker on the 46 of 228 windows drawn (r15: M2.S.6 1 and M3.S.6 4, each on a corner-spacing marker of the routing check); LVS passes | `make signoff` on r17, b159940 |
+| DRC and LVS | clean | DRC: no marker on the 46 of 228 windows drawn, nor on 14 further draws (`--seed` 2 to 15), 199 distinct windows in all (r15: M2.S.6 1 and M3.S.6 4, each on a corner-spacing marker of the routing check); LVS passes | `make signoff` on r17, b159940; further draws on r17 after 288de59's `make signoff` |
 | rule report | clean | clean: no clock trunk shape below M6 away from pins (r12b: 1,654; r09: 17,182), padding and reserved tracks clean | `scripts/rule_report.sh` in `make signoff` on r17, b159940 |
 | starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r10, d4e3163 |
 | SLVT share | at most 25% | 10.9% of 72,615 cells, final layout | `scripts/vt_mix.sh` in `make signoff` on r17, b159940 |
@@ -165,8 +165,9 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   on the ECO's repair database (r12a); on r15's routed and fixed database
   it kept every other net (r17: 115 after its first iteration, 0 after
   six). Why the repair database differs was not found.
-- DRC ran on the 46 of 228 windows that `signoff` draws; the other 182
-  were not run.
+- DRC ran on 199 of the 228 windows: `signoff`'s own draw of 46 and 14
+  further draws (`--seed` 2 to 15), each with no marker on r17
+  (`runs/r17_corner_patches.rst`); the other 29 were not run.
 - Class 7 (compare and branch) fuses with the fused slot writing the
   producer's destination, because a branch writes no register. This
   reading of the first fusion condition is an open question for the
