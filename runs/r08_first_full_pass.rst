@@ -1,6 +1,6 @@
-=====================================
+======================================
 r08: first full pass of the frozen RTL
-=====================================
+======================================
 
 Run
 ===

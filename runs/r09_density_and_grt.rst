@@ -1,6 +1,6 @@
-=========================================
+==========================================
 r09: lower placement density, global route
-=========================================
+==========================================
 
 Run
 ===

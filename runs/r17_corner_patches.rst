@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 r17: the nets beside the trunks routed again, and the router's patches
-=====================================================================
+======================================================================
 
 Run r17 takes r15's ECO database (``eco/5_2_eco_fix.odb``: the ECO's
 routing and its fixes without routing, netlist of the frozen RTL 9679dfb)
@@ -18,7 +18,7 @@ and its DRC 5 (M2.S.6 1, M3.S.6 4, on the 46 of 228 windows drawn), each on
 one of them (``runs/r15_trunks_restored.rst``).
 
 Step 1: the marked nets routed again (``eco_clean``, ``eco_clean_route``)
-=======================================================================
+=========================================================================
 
 The two-session version of the step, which r16 had not run:
 
