@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/mof.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 
-.PHONY: all test ci picture function-checks bench mutants mutant-proofs coverage throughput reset-xcheck equivalence signoff views handoff pin-order netlist netlist-check
+.PHONY: all test ci picture function-checks bench mutants mutant-proofs coverage throughput reset-xcheck equivalence signoff views handoff pin-order netlist netlist-check power
 
 all: test
 
@@ -27,6 +27,10 @@ throughput:
 
 reset-xcheck:
 	scripts/reset_xcheck.sh
+
+# power of the final layout at full rate and at idle, at TT and FF (outside CI)
+power:
+	scripts/power_activities.sh
 
 # RTL at the default depth against the frozen commit, outside CI
 equivalence:

@@ -14,7 +14,7 @@ mof,exceptions,13
 mof,hold_slack_ns,0.006334
 mof,max_delays_ns,1.111
 mof,period_ns,1.111
-mof,power_mw,143.125
+mof,power_mw,147.474
 mof,setup_slack_ns,0.006277
 mof,synth_cells,62960
 mof,timed_endpoints,42620

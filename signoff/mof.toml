@@ -83,3 +83,10 @@ reason = "the lockup latch where a chain passes from pclk to clk flip-flops, ope
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the APB side takes a transfer at apb_psel, from the setup or the access phase, so the enable carries nothing it needs"
+
+# power and IR drop at full rate: the fusing phase of the workload run
+
+[power]
+workload = "test=workload"
+from_ns = "fusing_start_ns"
+to_ns = "fusing_end_ns"
