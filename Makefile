@@ -75,6 +75,8 @@ handoff: views
 pin-order:
 	scripts/pin_order.sh $(FLOW_FINAL)/6_final.odb handoff/mof_pin_order.csv "the final database of run $(RUN)"
 
-# placement picture for the records
-picture: flow-place
-	scripts/layout_picture.sh $(FLOW_PLACED) runs/mof_placed.png
+# pictures of the final layout for the records: cells by unit, and the clock trunks
+picture:
+	@test -n "$(RUN)" || { echo "make picture RUN=name: the run that made the final database"; exit 1; }
+	scripts/layout_picture.sh $(FLOW_FINAL)/6_final.odb runs/mof_placed.png "mof, run $(RUN), final layout: flip-flops by unit"
+	scripts/trunk_picture.sh $(FLOW_FINAL)/6_final.odb runs/mof_clock_trunks.png "mof, run $(RUN), final layout: clock trunks on M6 and M7"

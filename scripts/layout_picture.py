@@ -1,16 +1,18 @@
-"""Placement picture of a DEF: cells coloured by unit, macros outlined (run with $PYTHON_EXE)."""
+"""Placement picture of a DEF: flip-flops coloured by unit, macros outlined (run with $PYTHON_EXE)."""
+import os
 import re
+import subprocess
 import sys
 import glob
 import klayout.db as db
 import klayout.lay as lay
 
-def_path, png_path = sys.argv[1], sys.argv[2]
-lef_dir = "/opt/orfs/flow/platforms/asap7/lef/"
+def_path, png_path, title, work = sys.argv[1:5]
+lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 
 # cell sizes from the kit's LEFs
 sizes = {}
-for lef in glob.glob(lef_dir + "*.lef"):
+for lef in glob.glob(os.path.join(lef_dir, "*.lef")):
     name = None
     for line in open(lef):
         match = re.match(r"\s*MACRO\s+(\S+)", line)
@@ -19,9 +21,15 @@ for lef in glob.glob(lef_dir + "*.lef"):
         match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
         if match and name:
             sizes[name] = (float(match.group(1)), float(match.group(2)))
+if not sizes:
+    sys.exit(f"FAIL no cell sizes in the LEFs of {lef_dir}")
 
+# Units by the first part of an instance name. Yosys keeps the names of
+# registers only, so the logic between them is drawn as other.
 units = ["buffer", "pair_check", "prefetch", "window", "select", "merge", "credit", "csr"]
+labels = ["buffer", "pair check", "prefetch queue", "window", "select", "merge", "credit", "APB"]
 colours = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0x17becf]
+aliases = {"csr_core": "csr"}
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -37,15 +45,18 @@ die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
 x0, y0, x1, y1 = (int(value) / units_per_micron for value in die.groups())
 top.shapes(outline).insert(db.DBox(x0, y0, x1, y1))
 
-components = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
+components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
 pattern = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
+counts = dict.fromkeys(units + ["other", "macro"], 0)
 for entry in components.split(";"):
     match = pattern.search(entry)
     if not match:
         continue
     instance, master, x, y, orient = match.groups()
-    if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
+    if master.startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
+    if master not in sizes:
+        sys.exit(f"FAIL no size for {master} of {instance}")
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
@@ -53,23 +64,26 @@ for entry in components.split(";"):
     box = db.DBox(x, y, x + width, y + height)
     if master.startswith("fakeregfile"):
         top.shapes(macro).insert(box)
+        counts["macro"] += 1
         continue
     unit = instance.replace("\\", "").split(".")[0]
+    unit = aliases.get(unit, unit)
     top.shapes(layers.get(unit, other)).insert(box)
+    counts[unit if unit in layers else "other"] += 1
+print("cells drawn: " + ", ".join(f"{name} {count}" for name, count in counts.items()))
+if counts["macro"] == 0 or counts["other"] == 0:
+    sys.exit("FAIL no macros or no cells placed in the DEF")
 
+# A layer later in the list is drawn over the earlier ones, so the grey
+# logic comes first and the units over it.
 view = lay.LayoutView()
-index = view.create_layout(False)
+view.create_layout(False)
 view.active_cellview().layout().assign(layout)
 view.active_cellview().cell_name = "mof"
-for unit, colour in zip(units, colours):
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{units.index(unit) + 1}/0@1"
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = 0
-    properties.name = unit
-    view.insert_layer(view.end_layers(), properties)
-for source, colour, pattern_index in (("20/0@1", 0xaaaaaa, 0), ("30/0@1", 0x000000, 1), ("40/0@1", 0x000000, 1)):
+shown = [("20/0@1", 0xc4c4c4, 0)]
+shown += [(f"{index + 1}/0@1", colour, 0) for index, colour in enumerate(colours)]
+shown += [("30/0@1", 0x000000, 1), ("40/0@1", 0x000000, 1)]
+for source, colour, pattern_index in shown:
     properties = lay.LayerPropertiesNode()
     properties.source = source
     properties.fill_color = colour
@@ -77,7 +91,24 @@ for source, colour, pattern_index in (("20/0@1", 0xaaaaaa, 0), ("30/0@1", 0x0000
     properties.dither_pattern = pattern_index
     view.insert_layer(view.end_layers(), properties)
 view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
 view.max_hier()
-view.zoom_fit()
-view.save_image(png_path, 500, 760)
+view.zoom_box(db.DBox(x0 - 2, y0 - 2, x1 + 2, y1 + 2))
+layout_png = os.path.join(work, "layout_picture_cells.png")
+view.save_image(layout_png, 500, 712)
+
+# Title and a legend of the units that have cells, above the layout. An
+# 8-bit palette keeps the committed picture small.
+legend = []
+for unit, label, colour in zip(units, labels, colours):
+    if counts[unit]:
+        legend += ["(", "-fill", f"#{colour:06x}", f"label:{label}  ", ")"]
+legend += ["(", "-fill", "#909090", "label:other", ")"]
+command = ["magick", "-background", "white",
+           "(", "-fill", "black", "-font", "DejaVu-Sans", "-pointsize", "14", f"label:{title}", ")",
+           "(", "-font", "DejaVu-Sans-Condensed-Bold", "-pointsize", "13", *legend, "+append", ")",
+           "-gravity", "center", "-append", "-extent", "500x48",
+           layout_png, "-append", "+dither", "-colors", "64",
+           "-set", "comment", f"{title}, generated by scripts/layout_picture.sh", f"PNG8:{png_path}"]
+subprocess.run(command, check=True)
 print(f"wrote {png_path}")

@@ -3,11 +3,16 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-odb=${1:?usage: layout_picture.sh DATABASE.odb PICTURE.png}
-png=${2:?usage: layout_picture.sh DATABASE.odb PICTURE.png}
+usage="usage: layout_picture.sh DATABASE.odb PICTURE.png [TITLE] [WORK]"
+odb=${1:?$usage}
+png=${2:?$usage}
+title=${3:-"mof, $(basename "$odb"): flip-flops by unit"}
+work=${4:-build/picture}
 [ -s "$odb" ] || { echo "FAIL no database at $odb"; exit 1; }
-def=build/picture/$(basename "$odb" .odb).def
-mkdir -p build/picture
+def=$work/$(basename "$odb" .odb).def
+mkdir -p "$work"
 
-echo "read_db $odb; write_def $def" | openroad -no_init -exit > build/picture/write_def.log 2>&1
-"${PYTHON_EXE:-python3}" scripts/layout_picture.py "$def" "$png"
+rm -f "$def"
+echo "read_db $odb; write_def $def" | openroad -no_init -exit > "$work/write_def.log" 2>&1
+[ -s "$def" ] || { echo "FAIL no DEF written, see $work/write_def.log"; exit 1; }
+"${PYTHON_EXE:-python3}" scripts/layout_picture.py "$def" "$png" "$title" "$work"
