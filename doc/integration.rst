@@ -172,8 +172,82 @@ The block's static drop budget is 2% of the supply on each rail, from the M9
 pins to the cells and macros, with the macros taken at 1.2 mW each. In the
 chip this drop adds to the drop of the chip's grid from the bumps to the M9
 pins, and the chip's grid may take only what its total budget leaves after
-the block's 2%. Measured by ``signoff`` on the block alone, run r17 drops
-1.10% on ``VDD`` and 1.13% on ``VSS``.
+the block's 2%. Measured by ``signoff`` on the block alone at full rate,
+run r17 drops 1.12% on ``VDD`` and 1.13% on ``VSS`` (run record r19).
+
+For the chip's power budget the block is measured at two activities on
+run r17's final layout, with parasitics extracted from it, at TT and FF.
+Full rate is the fusing phase of the workload run (584.7 ns to 5,032.7 ns,
+4,000 cycles at eight micro-ops in), the window over which ``signoff``
+also judges power and IR drop. Idle is the span of the same run from
+9,800 ns to 10,260 ns (414 cycles), after the block has drained. The
+clocks run, no micro-op is at the decode or rename port, and the testbench
+only writes the class enables and reads the eight counters over APB.
+``make power`` repeats the four runs (``scripts/power_activities.sh``).
+
+.. list-table:: Power of run r17 in mW (run record r19)
+   :header-rows: 1
+   :widths: 30 17 17 17 17
+
+   * -
+     - Full rate, TT
+     - Idle, TT
+     - Full rate, FF
+     - Idle, FF
+   * - Logic
+     - 48.4
+     - 4.2
+     - 63.5
+     - 5.4
+   * - Flip-flops and lockup latch
+     - 15.1
+     - 1.6
+     - 19.5
+     - 2.0
+   * - Clock tree and clock gates
+     - 10.6
+     - 2.4
+     - 14.6
+     - 3.3
+   * - Buffers (repair, hold, ports)
+     - 12.5
+     - 0.0
+     - 16.1
+     - 0.0
+   * - Other logic
+     - 10.2
+     - 0.1
+     - 13.3
+     - 0.1
+   * - Macros, kit's placeholder model
+     - 79.8
+     - 79.4
+     - 79.8
+     - 79.4
+   * - Macros, 1.2 mW each
+     - 19.2
+     - 19.2
+     - 19.2
+     - 19.2
+   * - Total
+     - 147.5
+     - 102.8
+     - 162.6
+     - 104.1
+
+The logic figures are the block's own and can be budgeted as they stand.
+They include leakage (2.2 mW at TT) and leave out glitches, because the
+activity comes from a simulation without cell delays. At idle the clock
+gates are closed, so most of the logic's idle power is the free part of
+the clock tree and the flip-flops on it.
+
+The macro figures are estimates and must be replaced once the real
+memories are known. The kit's ``fakeregfile_32x46`` is a placeholder
+whose model charges 1.345 pJ on each edge of both clock pins whether or
+not the macro is read or written (4.8 mW per macro at 900 MHz), so it
+gives the same figure at full rate and at idle. The specification's
+1.2 mW per macro, which ``signoff`` adds on top, is the figure the grid
+was sized for.
 
 Clocks and resets
 =================
@@ -273,7 +347,7 @@ block's registers has 445 ps for its clock-to-output and the wire to the
 west edge, and the rename register has 500 ps from the east edge, setup
 included. Each input lands on a register and each output comes from one, and
 no path runs through the block from port to port. ``scan_en`` and
-``test_mode`` must be held at 0 in mission mode.
+``test_mode`` must be held at 0 in mission mode and in capture.
 
 On run r17 ``signoff`` passes its checks of these budgets, drivers and
 loads and of the clock arrival at the port registers, and setup is met by
@@ -341,6 +415,25 @@ In shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 10 ns in
 phase, and each port is timed at half that period each way. ``test_mode``
 opens all clock gates, as specified in "mof: ports, registers and
 behaviour", section Test mode. In mission mode both are 0.
+
+In capture both pins must be 0 again. The chip's test controller must
+therefore drive ``test_mode`` like ``scan_en`` (1 in shift, 0 in capture),
+or drive both pins from its one scan enable. It must not hold
+``test_mode`` at 1 for the whole test, as is usual for a static test-mode
+signal. With ``test_mode`` at 1 every one of the seven clock gates is open
+in capture, so a stuck-at fault on a gate's enable, or on the logic in
+front of it, passes every pattern. The prefetch queue's enable stuck at 0,
+for example, stops every queue write in mission mode and would escape in
+all 96 cores.
+
+``scripts/scan_capture.sh`` shows the protocol on the final netlist of run
+r17 (run record r20). A capture edge with ``test_mode`` at 0 writes the
+prefetch queue and the write is seen on the chains. With the queue gate's
+enable forced to 0 the write is lost and the check fails, as it should.
+With the same fault and ``test_mode`` held at 1 the write is seen anyway,
+which is the escape described above. A later layout will take the gates'
+test enable from ``scan_en``, and the protocol will then hold by
+construction.
 
 APB registers
 =============

@@ -237,3 +237,13 @@ included). Records with the details are beside this file.
      - 
      - 
      - r18_ci_time.rst
+   * - r19 power at full rate and at idle, TT and FF, on r17
+     - f717d21 (layout unchanged)
+     - sign-off power (147.5 mW at full rate and 102.8 mW at idle, TT; 162.6 and 104.1 at FF; logic 48.4 and 4.2 mW at TT)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10,087
+     - r19_power_activities.rst
