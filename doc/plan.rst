@@ -405,9 +405,10 @@ Clocking
 
 ``clk`` reaches every flip-flop and both clock pins of every macro. The
 trunk (every net that drives a clock buffer, inverter or gate) is routed on
-M6 and M7. About sixteen coarse LVT clock gates (``ICGx2_ASAP7_75t_L``),
-one per large register group, sit at the trunk taps, their test enable on
-``test_mode``. Each gate's enable includes its domain's reset, so a
+M6 and M7. Seven coarse LVT clock gates (``ICGx2_ASAP7_75t_L``), one per
+large register group (input register, read capture register, prefetch
+queue, window payload, slot register, output register and counters), sit
+at the trunk taps, their test enable on ``test_mode``. Each gate's enable includes its domain's reset, so a
 synchronous reset reaches the registers behind it. Per-entry write enables
 are hold multiplexers, not gates.
 
@@ -522,6 +523,39 @@ about 7 mW of it in the clock, plus 1.2 mW for each of the sixteen
 macros. M8 and M9 carry the current; the M6 and M7 landings of the via
 stacks are counted in the routing budget.
 
+Measured on the released layout (run r19), the block takes 147.5 mW at
+full rate and TT, of which 48.4 mW is logic (10.6 mW in the clock tree)
+and 99.0 mW is the macros, and 102.8 mW at idle, of which 4.2 mW is
+logic. The macro figures come from the kit's placeholder model, which
+charges every clock edge, plus 1.2 mW per macro, so they stay almost the
+same at idle. Static drop at full rate is 1.13% on the worse rail.
+
+Clock gating
+------------
+
+Finer clock gating was weighed after release 1.0 and not taken (design
+review rows P1 to P3 and P5). The seven coarse gates stay as they are,
+for these reasons:
+
+- A gate on each window payload entry takes its enable from the end of
+  the one-cycle select loop, which closed at +6.3 ps. The gate's delay
+  and its leaf buffer would cost that loop about 70 to 100 ps, and
+  registering the enable instead would write the payload one edge after
+  its valid bit.
+- Every macro is written and read in every cycle at full rate, so gates on
+  the macro clock pins would save power only at idle, and there only by
+  the placeholder model. Their delay on the macro branches would take the
+  insertion delay from 327.5 ps to about 372 ps at SS, over the 350 ps
+  limit.
+- Dozens of entry gates would each need leaf buffers and turn their
+  outputs into trunks, which repeats row R13 with about 130 new trunk nets
+  and 18 ps of skew left.
+
+The one candidate left is the prefetch queue in four gated groups of eight
+entries. The measured figures bound its gain: the queue's flip-flops take
+4.2 mW at full rate, under 3% of the block, and 0.1 mW at idle, where
+their coarse gate is already closed.
+
 Test
 ====
 
@@ -530,4 +564,8 @@ after placement. A chain that passes from ``clk`` to ``pclk`` flip-flops, or
 back, goes through a lockup latch (``DLLx1``), and no chain ends on a
 synchronizer's first stage. In shift mode both clocks run at 10 ns from
 the tester, ``test_mode`` opens every clock gate and ``scan_en`` selects
-the scan inputs.
+the scan inputs. In capture both are 0, so the gates close as in mission
+mode and a fault on a gate's enable can be observed (design review row
+P4). Release 1.0.1 keeps ``test_mode`` on the gates' test enable and
+states this protocol for the chip. A later layout takes the test enable
+from ``scan_en`` itself, which makes the protocol hold by construction.

@@ -247,3 +247,13 @@ included). Records with the details are beside this file.
      - 
      - 10,087
      - r19_power_activities.rst
+   * - r22 the router checker's extra markers on r17
+     - 5b6c25f (layout unchanged)
+     - ECO strips' check (1,130 markers, each within 42 nm of a line 4.0 um from the checker's tile edges; 954 with other tiles)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r22_checker_markers.rst
