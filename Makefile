@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/mof.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 
-.PHONY: all test ci picture function-checks bench mutants mutant-proofs coverage throughput reset-xcheck equivalence signoff views handoff pin-order netlist netlist-check power
+.PHONY: all test ci picture function-checks bench mutants mutant-proofs coverage throughput reset-xcheck equivalence signoff views handoff pin-order netlist netlist-check power scan-capture
 
 all: test
 
@@ -70,6 +70,10 @@ views:
 # the views, and the committed pin order checked against the final database
 handoff: views
 	scripts/pin_order.sh --check $(FLOW_FINAL)/6_final.odb handoff/mof_pin_order.csv
+
+# scan capture with the clock gates closed, on the final netlist (outside CI)
+scan-capture:
+	scripts/scan_capture.sh $(FLOW_FINAL)/6_final.v build/flow/reports/asap7/mof/base/scan_chains.tsv
 
 # the pin order file written again from the final database of run $(RUN)
 pin-order:

@@ -202,3 +202,77 @@ model of the plan's rules.
        statement of work accepts. Depth 13 added; the release when nothing
        younger is in the block is stated.
      - ``scripts/throughput_depths.sh`` at 12 and 13; bench run ``stall``
+
+Rows P1 to P5 came from the review of a draft of finer clock gating after
+release 1.0: a gate for each prefetch queue entry, each window payload
+entry and each macro clock pin, with ``test_mode`` on every test enable. A
+reviewer who had the statement of work and the whole plan worked the draft
+through the released layout's figures. The draft was withdrawn, and the
+plan's sections Power and Clocking state what stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A window entry's write enable is known only at the end of the select
+       cycle, whose loop closed at +6.3 ps. As a gate enable it loses the
+       gate's delay and a leaf buffer against the hold multiplexer that it
+       replaces, about 70 to 100 ps. Registering it instead writes the
+       payload one edge after the valid bit, and rename receives an old
+       micro-op twice.
+     - serious
+     - The window payload stays on hold multiplexers behind its one coarse
+       gate.
+     - release 1.0's timing stands (setup +6.3 ps at SS on r17); no change
+   * - P2
+     - The macro clock pins set the insertion delay, 327.5 ps at SS. An LVT
+       gate (75 ps) in place of a tree buffer (25 to 30 ps) takes each
+       macro branch to about 372 ps against the 350 ps limit. At full rate
+       every bank is written and read in every cycle, so the gates would
+       never close there, and at idle the saving exists only in the kit's
+       placeholder macro model.
+     - serious
+     - No macro clock gates.
+     - none needed; the power runs of r19 show the macros at 99.0 mW at
+       full rate and 98.6 mW at idle, both from the placeholder model
+   * - P3
+     - 48 entry gates, 32 macro gates and five coarse gates make 85 gated
+       groups against the 52 of row R13 and the seven of release 1.0. Each
+       entry gate needs leaf buffers, so its output becomes a trunk: about
+       130 new trunk nets in the middle of the block, with 18 ps of skew
+       left. This repeats row R13.
+     - serious
+     - Only the prefetch queue in four gated groups of eight entries stays a
+       candidate, judged on power measured at full rate and at idle.
+     - power runs of r19: the queue's flip-flops take 4.2 mW at full rate
+       and 0.1 mW at idle, where their coarse gate is already closed
+   * - P4
+     - ``test_mode`` held at 1 through capture opens every gate, so a
+       stuck-at fault on any gate's enable passes every scan pattern (the
+       queue gate's enable stuck at 0 stops every queue write), in all 96
+       cores. This holds for release 1.0's seven gates.
+     - serious
+     - The specification (section Test mode) and the integration notes
+       (section Test) state the capture protocol: ``test_mode`` follows
+       ``scan_en``, or the chip drives both from its scan enable. A later
+       layout takes the gates' test enable from ``scan_en``.
+     - ``scripts/scan_capture.sh`` on r17's final netlist (run r20): a queue
+       write is observed in capture with ``test_mode`` at 0, is lost with the
+       queue gate's enable forced to 0, and escapes with ``test_mode`` at 1
+   * - P5
+     - Release 1.0's only power figure is a whole-run average, and 79.8 mW
+       of it is the kit's placeholder macro model charging every clock
+       edge. Figures over other windows compare unlike with unlike, and an
+       idle saving in the macros would rest on that model.
+     - serious
+     - Power is measured at full rate and at idle, at TT and FF, with the
+       logic stated apart from the macros and every macro figure marked as
+       the placeholder model's. ``signoff`` judges power and IR drop over
+       the full-rate window.
+     - power runs of r19 (``make power``); integration notes, section Power

@@ -828,3 +828,36 @@ flip-flop, and ``scan_en`` selects the scan path of the scan flip-flops
 inserted after synthesis. Both are 0 in mission mode. ``scan_in`` and
 ``scan_out`` are the eight chains. In the RTL ``scan_out`` is tied to 0 and
 ``scan_in`` and ``scan_en`` are unused.
+
+A scan test shifts with ``scan_en`` and ``test_mode`` at 1 and captures
+with both at 0. ``test_mode`` must follow ``scan_en``, or the chip must
+drive both pins from its one scan enable. The seven clock gates then close
+in capture exactly as in mission mode, and a capture edge writes only the
+register groups whose enables are high.
+
+The reason is the gates' own logic. With ``test_mode`` held at 1 through
+capture every gate is open, so a stuck-at fault on a gate's enable or on
+the logic in front of it changes nothing that a pattern can observe. For
+example, the prefetch queue's gate enable stuck at 0 stops every queue
+write in mission mode, yet every scan pattern would still pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Phase
+     - ``scan_en``
+     - ``test_mode``
+     - Clock gates
+   * - Mission
+     - 0
+     - 0
+     - Open when their enables are high
+   * - Shift
+     - 1
+     - 1
+     - All open
+   * - Capture
+     - 0
+     - 0
+     - Open when their enables are high

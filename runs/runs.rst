@@ -257,3 +257,13 @@ included). Records with the details are beside this file.
      - 
      - 
      - r22_checker_markers.rst
+   * - r20 scan capture with the clock gates closed, on r17's final netlist
+     - 9a6d635 (layout unchanged)
+     - gate-level capture (queue write observed with ``test_mode`` 0; lost with the gate's enable forced to 0; observed again with ``test_mode`` 1, the escape of row P4)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r20_scan_capture.rst
