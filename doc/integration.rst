@@ -12,7 +12,8 @@ behaviour", and the floorplan and clocking in "mof: implementation plan".
 
 The views are written from the signed-off database, that of run r17
 (SIGNOFF PASS of ``make signoff`` from a clean checkout of commit
-b159940); the README names what is still open.
+b159940); the README names what is still open and which release
+rebuilt it.
 
 Views
 =====
@@ -467,7 +468,14 @@ What is not checked
 No chip-level placement, route or grid has read the abstract yet, so
 access to the pins under the M5 obstruction and the joining of the M9
 straps are untried. The views carry the block's state of the run they were
-written from. On r17 ``signoff`` finds no routing or DRC marker, but
-DRC was drawn on 46 of the 228 windows only.
+written from. On r17 ``signoff`` finds no routing or DRC marker. Its DRC
+runs the kit's deck on 46 of the die's 228 windows, drawn by a seed. The
+default draw and seeds 2 to 15 ran 199 distinct windows, each without a
+marker. The other 29 windows were not run.
 The rule report is clean: no clock trunk shape below M6 away from pins, no
 metal on a reserved track, and the padding is kept.
+
+The test protocol of section Test was shown on the prefetch queue's gate
+only, with a capture state reached by mission traffic. The other six
+gates and the fault coverage of a real pattern set were not simulated.
+The macros' power comes from the kit's placeholder model.

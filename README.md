@@ -11,20 +11,24 @@ reused in all 96 cores. Its own timing is therefore its flat timing.
 
 ![placed layout](runs/mof_placed.png)
 
-Placement of run r04 (commit a0a24ea): macro columns at the west edge,
-buffer logic in blue, pair check orange, prefetch queue green, window red,
-merge brown, other logic grey.
+Final layout of run r17, the signed-off layout (`make picture RUN=r17`
+at commit 535d06a): flip-flops coloured by unit (buffer blue, pair check
+orange, prefetch queue green, window red, merge brown, credit pink, APB
+cyan), every other cell grey, the sixteen macros outlined in their two
+columns at the west edge. Filler, tap and decap cells are not drawn.
 
 ## Status
 
-The block is **signed off**: `make signoff` from a clean checkout of
-commit b159940 gave SIGNOFF PASS, and every project check passed
-(`runs/r17_corner_patches.rst`). From clean checkouts of commit 44c373a,
-which adds the netlist check, and of commit 288de59, which runs the
-placement steps on 14 threads, it gave SIGNOFF PASS again with every
-project check passed (flow steps up to date; 2,126 s and 2,361 s; same
-figures). Release 1.0 is commit aef2cc9; see
-Release 1.0 below.
+The block is **signed off**: release 1.0 (commit aef2cc9) is the layout of
+run r17, with SIGNOFF PASS of `make signoff` from a clean checkout and
+every project check passed. Release 1.0.1 keeps that layout, RTL,
+constraints and flow, and corrects the hand-off: power at full rate and at
+idle for the chip's budget, with `signoff` now judging power and IR drop
+over the full-rate window; the scan capture protocol and a gate-level run
+that shows it; the finer clock gating that was weighed and not taken;
+pictures of the signed-off layout; and the router checker's extra
+markers explained. Its runs, from an empty build folder, are recorded
+under Releases below.
 
 The RTL was frozen at commit 9679dfb (`WINDOW_DEPTH` 16). One change
 followed, from a failing test: below a depth of 14 the window refill now
@@ -36,37 +40,14 @@ database, so the frozen netlist stands.
 The signed-off layout is run r17: netlist of the frozen RTL, placement of
 r10, r14's clock tree, trunk step and routing, r15's ECO (repair, routing
 with the trunks' wiring restored, fixes without routing), then the ECO's
-last steps of commit b159940. The router's checker had marked 14
-corner-to-corner spacings on r15, each between a clock trunk held during
-routing and a net beside it. The nets beside the trunks were routed again
-in the router's incremental mode (115 ... 0 in six iterations), which left
-6; in each, a patch of the router's on the other net's via landing faced
-the trunk's corner across less than 20 nm. A last ECO step
-(`flow/eco_corner.tcl`) left out 2 of those patches and lengthened 4 past
-the trunk's corner, each checked again by the router's checker around its
-place. `signoff` then found no routing marker and no DRC marker.
-
-Setup at SS is met by 6.3 ps and hold by 6.3 ps at FF (12.1 at TT, 20.4
-at SS), which leaves the 4 to 6 ps that flat chip timing reads worse
-inside a block. Slew, capacitance, static IR drop (VDD 1.10%, VSS 1.13%),
-LVS, clocks, gate-level simulation (22 of 22), equivalence, constraints
-and power pass. The rule report is clean (no trunk shape below M6 away
-from a pin), and the clock tree is within its limits at every corner
-(327.5 ps and 61.8 ps at SS). `signoff/pending` is empty.
-
-Run r15 (`runs/r15_trunks_restored.rst`) left the 14 routing markers and 5
-DRC markers; run r14 (`runs/r14_full_run.rst`) 66 and 4, from trunks held
-without their patches; run r12b (`runs/r12_eco_reroute.rst`) 145 and 5,
-1,654 trunk shapes below M6 and hold at +0.1 ps at FF. The trunk step of
-r14 was first tried alone in run r13 (`runs/r13_trunk_stacks.rst`).
-
-![routed layout](runs/mof_routed.png)
-
-Routed layout of run r17 (commit b159940), M2 to M7.
-
-The 48% starting utilization of the frozen RTL gives a die of
-117.901 um by 186.242 um (21,958.1 um2), with the core 113.832 um by
-181.980 um, 2 um inside it. The outline is a locked goal.
+last steps, which routed again the nets beside the trunks and mended the
+router's patches facing a trunk's corner (`flow/eco_corner.tcl`,
+`runs/r17_corner_patches.rst`). Setup at SS is met by 6.3 ps and hold by
+6.3 ps at FF (12.1 at TT, 20.4 at SS), which leaves the 4 to 6 ps that
+flat chip timing reads worse inside a block. The 48% starting utilization
+gives a die of 117.901 um by 186.242 um (21,958.1 um2), with the core
+113.832 um by 181.980 um, 2 um inside it. The outline is a locked goal.
+`signoff/pending` is empty.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -79,6 +60,7 @@ The 48% starting utilization of the frozen RTL gives a die of
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches | `make coverage`, c939e0e |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20; the four survivors proved equivalent | `make mutants`, c939e0e; `make mutant-proofs`, cff90d9 |
 | scan chains | 8 within 5% | 1,165 or 1,164 flip-flops each, one lockup latch; shift simulation passes on the final netlist | `scripts/scan_shift.sh` in `make signoff` on r17, b159940 |
+| scan capture with the gates closed | a gate's enable fault is observed | a queue write is seen on the chains after a capture edge with `test_mode` 0 (53 of 53 bits), is lost with the queue gate's enable forced to 0, and is seen again with `test_mode` held at 1, the escape of design review row P4 | `scripts/scan_capture.sh` on r17 (record r20) |
 | placed instances (no fill, decap, tap or macro) | the measured size; about 50,000 was first estimated | 65,621 (r10), 65,833 (r09); 77,307 cells routed (r09) | r10, d4e3163; r09, 7b6f250 |
 | setup slack at SS after placement | about -55 ps | -5.5 ps, 4 endpoints, after `repair_design` | r10, d4e3163 |
 | clock insertion and skew at SS | at most 350 ps, 80 ps | final layout: 327.5 ps and 61.8 ps at SS, 248.4 and 50.3 at TT, 206.1 and 44.9 at FF (r14: 327.5 and 62.4 at SS; r09: 373.3, 101.0) | `scripts/clock_tree_report.sh` in `make signoff` on r17, b159940 |
@@ -87,14 +69,27 @@ The 48% starting utilization of the frozen RTL gives a die of
 | setup at SS, `func` | 0 ps | +6.3 ps (r15: +6.2 ps; r14: +5.3 ps; r12: -13.8 ps on 11 endpoints; r09: -123.6 ps) | `make signoff` on r17, b159940 |
 | hold at FF, `func` and `shift` | 0 ps | +6.3 ps at FF, +12.1 at TT, +20.4 at SS (r14: +6.1 ps at FF; r12b: +0.1 ps; r09: -18.3 ps) | `make signoff` on r17, b159940 |
 | shift setup | 0 ps | +1,039.2 ps at SS (r09, before the scan ports were put on their chains' clocks: -4.27 ns at `scan_in[6]`) | `make signoff` on r17, b159940 |
-| static IR drop | at most 2% | VDD 1.10%, VSS 1.13% (r09: 4.23%, 3.26%) | `make signoff` on r17, b159940 |
+| power at full rate (fusing phase) | for the chip's budget | 147.5 mW at TT (logic 48.4, macros 99.0 by the kit's placeholder model plus 1.2 mW each), 162.6 mW at FF (logic 63.5); release 1.0's whole-run average: 143.1 mW | `make power` on r17, 5b6c25f (record r19) |
+| power at idle (clocks running, drained) | for the chip's budget | 102.8 mW at TT (logic 4.2, macros 98.6 by the placeholder model), 104.1 mW at FF (logic 5.4) | `make power` on r17, 5b6c25f (record r19) |
+| static IR drop, at full rate | at most 2% | VDD 1.12%, VSS 1.13% (release 1.0, whole-run average: 1.10%, 1.13%; r09: 4.23%, 3.26%) | `signoff --only power,ir` on r17, f717d21 (record r19) |
 | slew and capacitance | the cells' limits | none over (r12: 2 pins at 0.3209 and 0.3202 ns; r09: 193) | `make signoff` on r17, b159940 |
 | DRC and LVS | clean | DRC: no marker on the 46 of 228 windows drawn, nor on 14 further draws (`--seed` 2 to 15), 199 distinct windows in all (r15: M2.S.6 1 and M3.S.6 4, each on a corner-spacing marker of the routing check); LVS passes | `make signoff` on r17, b159940; further draws on r17 after 288de59's `make signoff` |
 | rule report | clean | clean: no clock trunk shape below M6 away from pins (r12b: 1,654; r09: 17,182), padding and reserved tracks clean | `scripts/rule_report.sh` in `make signoff` on r17, b159940 |
 | starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r10, d4e3163 |
 | SLVT share | at most 25% | 10.9% of 72,615 cells, final layout | `scripts/vt_mix.sh` in `make signoff` on r17, b159940 |
 
-The run table and the records of each run are in `runs/`.
+The run table and the records of each run are in `runs/`. The macro
+power figures are estimates: the kit's `fakeregfile_32x46` is a
+placeholder that charges every clock edge, read or not.
+
+![clock trunks](runs/mof_clock_trunks.png)
+
+Clock trunks of run r17's final layout (`make picture RUN=r17` at commit
+535d06a): M6 trunk wires blue and M7 red over the reserved one-in-four M6
+and M7 tracks, the macros grey in two columns with the channel between
+them yellow, and an enlarged window in which the reserved tracks can be
+told apart. The routed picture of all of M2 to M7 is
+`runs/mof_routed.png`.
 
 ### Size
 
@@ -114,10 +109,11 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
 ### Closed
 
 - Specification of the ports and registers, implementation plan and design
-  review (`doc/`), with the review of the refill change.
-- Reference model and self-checking bench; `signoff` lock, design, bench,
-  coverage and mutants pass, and gate-level simulation passes on the
-  synthesized, clock-tree and routed netlists.
+  review (`doc/`), with the review of the refill change and of the power
+  and test plan after release 1.0 (rows P1 to P5).
+- Reference model and self-checking bench, locked as released; `signoff`
+  lock, design, bench, coverage and mutants pass, and gate-level
+  simulation passes on the synthesized, clock-tree and routed netlists.
 - Throughput of eight micro-ops in and eight slots out at every depth from
   12 to 20.
 - Fusion reach on the stream of design review T1 (six `lui` and their six
@@ -132,74 +128,129 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   M7 tracks, scan flip-flops; the floorplan check passes.
 - Eight scan chains stitched by location before the clock tree, with a
   lockup latch between the `pclk` and `clk` flip-flops.
+- Scan capture protocol: `test_mode` follows `scan_en` and is 0 in
+  capture (specification, section Test mode; integration notes, section
+  Test). `make scan-capture` on r17's final netlist shows a queue write
+  in capture, its loss with the queue gate's enable stuck at 0, and the
+  escape of that fault with `test_mode` at 1 (record r20).
 - Global routing without overflow (r10, r14).
 - Detailed routing with no violation of the router's checker, no DRC
   marker and no antenna violation: `signoff` routing and drc pass on
   r17, after the nets beside the trunks were routed again and the
   router's patches facing a trunk's corner were mended (r15's 14
   corner-spacing markers).
+- The router checker's extra markers: run on a written database in the
+  ECO's 10 um strips, the checker marks 1,130 places on r17's final
+  layout that `signoff` does not. Every one lies within 42 nm of a line
+  4.0 um from an edge of the checker's own 3.99 um tiles, and they move
+  with the tiles when the GCell grid changes (954 with 4.2 um tiles), so
+  they are false markers of its tiling. The "about 1,140" of r15 and r17
+  were these plus the real trunk corner spacings, which `signoff`
+  reported too (record r22).
 - Timing and electrical: setup at SS (+6.3 ps), hold at every corner in
   both modes (+6.3 ps at FF, with the margin for flat chip timing), slew
   and capacitance met by `signoff` on r17, after the ECO stage and its
   fixes without routing.
-- Static IR drop by `signoff` (VDD 1.10%, VSS 1.13% on r17), LVS,
-  clocks, gate-level simulation of the final netlist and equivalence.
+- Power for the chip's budget at full rate and at idle, at TT and FF, with
+  the logic split by flip-flops, clock tree, buffers and other logic and
+  the macros marked as the placeholder model's (record r19, integration
+  notes, section Power). `signoff` judges power and IR drop over the
+  full-rate window.
+- Static IR drop by `signoff` at full rate (VDD 1.12%, VSS 1.13% on r17),
+  LVS, clocks, gate-level simulation of the final netlist and
+  equivalence.
 - Clock tree on the final layout within 350 ps and 80 ps at SS, TT and FF.
 - The clock trunk rule: the rule report on r17's final layout is clean.
-- SIGNOFF PASS of `make signoff` from a clean checkout (b159940, and 44c373a and 288de59 with the netlist check).
+- Finer clock gating weighed and not taken, with the cases in the plan
+  (section Clock gating) and design review rows P1 to P3 and P5.
+- SIGNOFF PASS of `make signoff` from a clean checkout (b159940, and 44c373a and 288de59 with the netlist check), and of release 1.0.
 - Hand-off: views (`make views`), pin order file checked against the
   final database (`make handoff`), integration notes.
+- The test command: `.ci/run` passed in 1,068 s at the landing of commit
+  5aad451, under the 20 minutes aimed at (`runs/r18_ci_time.rst`).
 
 ### Open
 
 - Why the router's iterations pass corner spacings that its own checker
   marks beside the held trunks was not found; the last ECO step mends
-  them after routing (`flow/eco_corner.tcl`). Its checker, run on a
-  written database in a session of its own, also marks about 1,140
-  places (end-of-line keep-out, metal spacing and others, between
-  ordinary nets) that `signoff`'s routing check of the same layout does
-  not; their cause was not found, and the step judges only the corner
-  spacings beside a trunk and what its own edits change.
+  them after routing (`flow/eco_corner.tcl`), and judges only the corner
+  spacings beside a trunk and what its own edits change. Why the checker
+  marks metal 4.0 um from its tiles' edges was not traced in its source
+  (record r22).
 - The ECO's routing goes over every net (89 min on r15). The router's
   incremental mode counted 1.6 million violations in its first iteration
   on the ECO's repair database (r12a); on r15's routed and fixed database
   it kept every other net (r17: 115 after its first iteration, 0 after
   six). Why the repair database differs was not found.
-- DRC ran on 199 of the 228 windows: `signoff`'s own draw of 46 and 14
-  further draws (`--seed` 2 to 15), each with no marker on r17
-  (`runs/r17_corner_patches.rst`); the other 29 were not run.
+- DRC has run on 199 of the 228 windows (`signoff`'s own draw of 46 and the draws of seeds 2 to 15), each with no marker on r17; the other 29 were not run.
 - Class 7 (compare and branch) fuses with the fused slot writing the
   producer's destination, because a branch writes no register. This
   reading of the first fusion condition is an open question for the
   customer; the class is off after reset.
-- The test command takes longer than the 20 minutes aimed at: `.ci/run`
-  on a clean clone of commit 288de59, alone on the machine, passed in
-  1,296 s (21.6 minutes; 8a221bd: 1,928 s beside a `signoff` run), with
-  synthesis from the committed netlist and the placement steps on 14
-  threads. Timing-driven global placement (676 s, most of it on one
-  thread) and `signoff`'s checks of the constraints on the placed
-  database (about 150 s, side by side) are most of what is left. Global
-  placement cannot change without changing the placement that the
-  signed-off layout rests on, and the checks read the placed database
-  (`runs/r18_ci_time.rst`).
+- The gates' test enable is still `test_mode`, so the capture protocol
+  rests on the chip's test controller. A later layout takes it from
+  `scan_en`. The capture run covers the queue gate only, with traffic
+  from mission mode, not a scan load; fault coverage was not measured.
+- The macro power figures rest on the kit's placeholder model and must be
+  replaced when the real memories are known. Glitch power is not counted.
 
 `signoff/pending` is empty: no `signoff` item is open. The project's own
 scripts all pass on r17. The SDC sets no limit on clock-path slew, so the project has no
 clock slew script; `signoff`'s clock check holds the clock pins' slew.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit aef2cc9. From a clean checkout of that commit:
+A release run starts from a clean checkout and an empty build folder, so
+that every flow step is built again from the committed files, never from
+a cache. A full rebuild takes several hours on a 15-core machine, most of
+it in detailed routing and the ECO's routing; the time of each release's
+run is given below. To build any release from its commit:
 
-- `make signoff`: every flow step up to date (the layout of the b159940
-  run), then SIGNOFF PASS (28 passed; not applicable: lock, which has nothing to
-  compare against outside the project's own folder, frozen, antenna,
-  rebuilt, levels and faults) and every project check passed, 43.6 min.
-  Its figures equal those of the b159940 run in the table above.
-- `make handoff`: the views written and the pin order file agrees with
-  the final database.
-- `signoff run signoff/mof.toml --release`: SIGNOFF PASS (28 passed;
-  not applicable: the same six), 30.8 min.
+    git clone REPOSITORY mof-RELEASE && cd mof-RELEASE && git checkout COMMIT
+    mkdir -p /var/cache/mof-RELEASE && ln -s /var/cache/mof-RELEASE build   # must be empty
+    make signoff
+    make handoff
+    signoff run signoff/mof.toml --release --out build/signoff-release
+
+`make signoff` prints `make signoff: all passed` at the end, and
+`signoff` prints `SIGNOFF PASS`. The views are in `build/views`.
+
+### Release 1.0.1
+
+Release 1.0.1 is this commit's content on r17's layout: no change to the
+RTL, the constraints or the flow. Its sign-off configuration judges power
+and IR drop over the full-rate window, and `runs/signoff.csv` holds the
+power of that window. Beyond release 1.0 it contains:
+
+- power at full rate and at idle, at TT and FF, with the logic split by
+  kind of cell and the macros marked as the placeholder model's (`make
+  power`, record r19, integration notes section Power);
+- the scan capture protocol in the specification (section Test mode) and
+  the integration notes (section Test), with `make scan-capture` and its
+  record r20;
+- the clock gating that was weighed and not taken (plan, section Clock
+  gating; design review rows P1 to P5);
+- the pictures of r17's final layout (`make picture`);
+- the record of the router checker's extra markers (r22).
+
+Its runs from an empty build folder are recorded here when they end.
+
+### Release 1.0
+
+Release 1.0 is commit aef2cc9, layout r17. From a clean checkout of that
+commit, with its flow steps up to date in the project's build folder,
+`make signoff` gave SIGNOFF PASS (28 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels and faults) with every project check passed in
+43.6 min, `make handoff` passed, and `signoff run signoff/mof.toml
+--release` gave SIGNOFF PASS in 30.8 min. It judges power over the whole
+workload run (143.1 mW at TT) and has no committed netlist, so its
+`make signoff` synthesizes, about ten minutes more than later commits.
+It builds from its commit as above. Its layout is the one that release
+1.0.1 rebuilds from an empty build folder, because the flow's inputs
+differ between the two commits only in the committed netlist and the
+placement steps' thread count, each of which gives the same database byte
+for byte (`runs/r18_ci_time.rst`). Release 1.0's own commit has not been
+rebuilt from an empty folder.
 
 It contains:
 
@@ -212,13 +263,6 @@ It contains:
 - the pin order file `handoff/mof_pin_order.csv` of r17's final database;
 - the specification, implementation plan, design review and integration
   notes (`doc/`), and the run records (`runs/`).
-
-The release's runs compared their figures with r15's in `runs/signoff.csv`
-within `signoff`'s tolerances (its record check). The file now holds r17's
-figures, from `signoff run signoff/mof.toml --record` in the project's own
-folder on the same layout after the release (SIGNOFF PASS, with the lock
-compared; setup slack 6.159 to 6.277 ps and wire length 757,257 to
-757,250 um against r15).
 
 ## Tools
 
@@ -285,7 +329,9 @@ them fails.
 | `make views` | the hand-off views of the final database in `build/views`: GDS, LEF, netlist, SDC, and Liberty and SPEF at SS, TT and FF |
 | `make handoff` | `make views`, and the committed pin order file checked against the final database |
 | `make pin-order RUN=name` | `handoff/mof_pin_order.csv` written again from the final database |
-| `make picture` | `runs/mof_placed.png` from the placed database |
+| `make picture RUN=name` | `runs/mof_placed.png` (cells by unit) and `runs/mof_clock_trunks.png` (trunks, reserved tracks, macro columns) from the final database; needs ImageMagick's `magick` |
+| `make power` | power of the final layout at full rate and at idle, at TT and FF, with the logic split by kind of cell (four `signoff --only power` runs, about 35 min, outside CI) |
+| `make scan-capture` | gate-level scan capture of a prefetch queue write on the final netlist, with the queue gate free, with its enable forced to 0, and with `test_mode` held at 1 (about 8 min, outside CI) |
 | `scripts/congestion_picture.sh GRT.odb PNG` | the global-route congestion map of a database |
 
 `build/` holds every result; a flow step runs again only when the content
