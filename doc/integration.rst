@@ -470,8 +470,10 @@ access to the pins under the M5 obstruction and the joining of the M9
 straps are untried. The views carry the block's state of the run they were
 written from. On r17 ``signoff`` finds no routing or DRC marker. Its DRC
 runs the kit's deck on 46 of the die's 228 windows, drawn by a seed. The
-default draw and seeds 2 to 15 ran 199 distinct windows, each without a
-marker. The other 29 windows were not run.
+default draw, seeds 2 to 15 and 13 further seeds ran 224 distinct windows
+of r17's final layout, each without a marker (run record r21). The other
+four, in the top row along the north edge, were never drawn in 117 draws
+and were not run.
 The rule report is clean: no clock trunk shape below M6 away from pins, no
 metal on a reserved track, and the padding is kept.
 

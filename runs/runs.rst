@@ -267,3 +267,13 @@ included). Records with the details are beside this file.
      - 
      - 
      - r20_scan_capture.rst
+   * - r21 DRC on further windows of r17
+     - 21d94ea (layout unchanged)
+     - sign-off DRC, 13 further seeds (224 of 228 windows run, no marker; four never drawn in 117 draws)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - r21_drc_windows.rst

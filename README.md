@@ -73,7 +73,7 @@ gives a die of 117.901 um by 186.242 um (21,958.1 um2), with the core
 | power at idle (clocks running, drained) | for the chip's budget | 102.8 mW at TT (logic 4.2, macros 98.6 by the placeholder model), 104.1 mW at FF (logic 5.4) | `make power` on r17, 5b6c25f (record r19) |
 | static IR drop, at full rate | at most 2% | VDD 1.12%, VSS 1.13% (release 1.0, whole-run average: 1.10%, 1.13%; r09: 4.23%, 3.26%) | `signoff --only power,ir` on r17, f717d21 (record r19) |
 | slew and capacitance | the cells' limits | none over (r12: 2 pins at 0.3209 and 0.3202 ns; r09: 193) | `make signoff` on r17, b159940 |
-| DRC and LVS | clean | DRC: no marker on the 46 of 228 windows drawn, nor on 14 further draws (`--seed` 2 to 15), 199 distinct windows in all (r15: M2.S.6 1 and M3.S.6 4, each on a corner-spacing marker of the routing check); LVS passes | `make signoff` on r17, b159940; further draws on r17 after 288de59's `make signoff` |
+| DRC and LVS | clean | DRC: no marker on the 46 of 228 windows drawn, nor on 27 further draws (`--seed` 2 to 15, and 13 seeds chosen to reach the rest), 224 distinct windows in all; the other four were never drawn in 117 draws (r15: M2.S.6 1 and M3.S.6 4, each on a corner-spacing marker of the routing check); LVS passes | `make signoff` on r17, b159940; further draws on r17 (seeds 2 to 15 after 288de59, the 13 of record r21 at 21d94ea) |
 | rule report | clean | clean: no clock trunk shape below M6 away from pins (r12b: 1,654; r09: 17,182), padding and reserved tracks clean | `scripts/rule_report.sh` in `make signoff` on r17, b159940 |
 | starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r10, d4e3163 |
 | SLVT share | at most 25% | 10.9% of 72,615 cells, final layout | `scripts/vt_mix.sh` in `make signoff` on r17, b159940 |
@@ -182,7 +182,12 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
   on the ECO's repair database (r12a); on r15's routed and fixed database
   it kept every other net (r17: 115 after its first iteration, 0 after
   six). Why the repair database differs was not found.
-- DRC has run on 199 of the 228 windows (`signoff`'s own draw of 46 and the draws of seeds 2 to 15), each with no marker on r17; the other 29 were not run.
+- DRC has run on 224 of the 228 windows of r17's final layout, each with
+  no marker: `signoff`'s own draw of 46 and the draws of 27 further seeds
+  (record r21). The other four, in the top row along the north edge,
+  were never drawn in 117 draws (the draw seems to favour windows with
+  more shapes), and `signoff` cannot be asked for a window by name, so
+  they are unchecked by the deck.
 - Class 7 (compare and branch) fuses with the fused slot writing the
   producer's destination, because a branch writes no register. This
   reading of the first fusion condition is an open question for the
