@@ -277,3 +277,13 @@ included). Records with the details are beside this file.
      - 0
      - 
      - r21_drc_windows.rst
+   * - r23 release 1.0.1 rebuilt from an empty build folder
+     - f717d21 (layout unchanged)
+     - rebuild to the clock trunks, each database equal to r17's but global route's (same log); detailed routing and later steps not finished
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r23_release_rebuild.rst

@@ -26,9 +26,10 @@ constraints and flow, and corrects the hand-off: power at full rate and at
 idle for the chip's budget, with `signoff` now judging power and IR drop
 over the full-rate window; the scan capture protocol and a gate-level run
 that shows it; the finer clock gating that was weighed and not taken;
-pictures of the signed-off layout; and the router checker's extra
-markers explained. Its runs, from an empty build folder, are recorded
-under Releases below.
+pictures of the signed-off layout; the router checker's extra markers
+explained; and DRC on further windows. Its release run from an empty
+build folder has not finished (record r23), so release 1.0.1 is not yet
+signed off, and release 1.0 is the signed-off release.
 
 The RTL was frozen at commit 9679dfb (`WINDOW_DEPTH` 16). One change
 followed, from a failing test: below a depth of 14 the window refill now
@@ -171,6 +172,9 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
 
 ### Open
 
+- Release 1.0.1's release run: `make signoff` from an empty build folder,
+  `make handoff` and `signoff --release` have not finished (record r23).
+  A whole rebuild takes about eight hours on this machine.
 - Why the router's iterations pass corner spacings that its own checker
   marks beside the held trunks was not found; the last ECO step mends
   them after routing (`flow/eco_corner.tcl`), and judges only the corner
@@ -207,9 +211,12 @@ clock slew script; `signoff`'s clock check holds the clock pins' slew.
 
 A release run starts from a clean checkout and an empty build folder, so
 that every flow step is built again from the committed files, never from
-a cache. A full rebuild takes several hours on a 15-core machine, most of
-it in detailed routing and the ECO's routing; the time of each release's
-run is given below. To build any release from its commit:
+a cache. A full rebuild takes about eight hours on this 15-core machine,
+most of it in detailed routing and the ECO's routing (2.5 hours to the
+clock trunks in release 1.0.1's run, and about 4.8 hours for the steps
+after them by the times of r14 to r17, record r23), so a release run must
+start first and run with nothing heavy beside it. To build any release
+from its commit:
 
     git clone REPOSITORY mof-RELEASE && cd mof-RELEASE && git checkout COMMIT
     mkdir -p /var/cache/mof-RELEASE && ln -s /var/cache/mof-RELEASE build   # must be empty
@@ -222,8 +229,8 @@ run is given below. To build any release from its commit:
 
 ### Release 1.0.1
 
-Release 1.0.1 is this commit's content on r17's layout: no change to the
-RTL, the constraints or the flow. Its sign-off configuration judges power
+Release 1.0.1 is r17's layout with this hand-off: no change to the RTL,
+the constraints or the flow. Its sign-off configuration judges power
 and IR drop over the full-rate window, and `runs/signoff.csv` holds the
 power of that window. Beyond release 1.0 it contains:
 
@@ -238,7 +245,13 @@ power of that window. Beyond release 1.0 it contains:
 - the pictures of r17's final layout (`make picture`);
 - the record of the router checker's extra markers (r22).
 
-Its runs from an empty build folder are recorded here when they end.
+Its release run has not finished. `make signoff` from a clean checkout
+of commit f717d21 with an empty build folder started at 05:27 and had
+rebuilt every step up to the clock trunks by 07:57 (record r23), each
+database equal byte for byte to r17's except global route's, whose log
+equals r17's apart from folder names and times. Detailed routing,
+the ECO, `signoff`, `make handoff` and `signoff --release` of 1.0.1
+have not run. Until they pass, release 1.0 is the signed-off release.
 
 ### Release 1.0
 
