@@ -5,8 +5,8 @@ r23: release 1.0.1, rebuild from an empty build folder
 Release 1.0.1 keeps r17's layout, so its release run must rebuild every
 flow step from the committed files in an empty build folder, then run
 ``make signoff``, ``make handoff`` and ``signoff run signoff/mof.toml
---release``. This record covers the rebuild as far as it got; the release
-is not signed off yet.
+--release``. This record covers the rebuild as far as it got, through detailed
+routing; the release is not signed off yet.
 
 What was run
 ============
@@ -39,7 +39,11 @@ flow's own lines (``scripts/flow_run.sh``)::
    flow: trunk_stack_route took 1219 s
    flow: trunk_taps took 436 s
    flow: trunks took 1377 s
-   (detailed routing running at the end of the session)
+   flow: detail_route took 4865 s
+
+Detailed routing went 38,144, 10,285, 9,347, 434, 30, 5, 5 and 0
+violations in its eight iterations, as in r14. The ECO's repair had
+started when the session ended.
 
 Synthesis was restored from the committed netlist. Up to 07:45 the DRC
 draws of r21 ran beside the rebuild, three to nine at a time under
@@ -85,23 +89,28 @@ the project's build folder, from which r17 was finished:
    * - ``5_2_trunks.odb``
      - 610ee4b3a94e
      - same
+   * - ``5_2_route.odb``
+     - 8a5525baad49
+     - same
 
 The global route database differs in its bytes, but its log equals r17's
 line for line apart from the folder names and the run times (the same
 repairs, overflow and wire length), and every database after it is the
-same byte for byte. The rebuild therefore repeats r17 so far.
+same byte for byte, detailed routing's included. The rebuild therefore
+repeats r17 so far.
 
 Time
 ====
 
-The steps still to run took these times when r14 to r17 were built,
-each beside other work: detailed routing 5,450 s, the ECO's repair
-1,984 s, its routing 5,524 to 6,111 s, its fixes 340 s, the routing of
-the nets beside the trunks 831 s and 2,060 s, the corner patches 600 s
-and the final step 510 to 580 s, about 4.8 hours. With the 2.5 hours to
-the trunks above and ``make signoff``'s checks (35 to 45 minutes), a
-whole release run takes about eight hours on this machine, longer than
-a working session. It must start first, with nothing heavy beside it.
+Detailed routing took 81 minutes here, alone on the machine, against
+91 in r14. The steps still to run took these times when r15 to r17 were
+built, each beside other work: the ECO's repair 1,984 s, its routing
+5,524 to 6,111 s, its fixes 340 s, the routing of the nets beside the
+trunks 831 s and 2,060 s, the corner patches 600 s and the final step
+510 to 580 s, about 3.4 hours. With the 3.8 hours to the end of detailed
+routing above and ``make signoff``'s checks (35 to 45 minutes), a whole
+release run takes about eight hours on this machine, longer than a
+working session. It must start first, with nothing heavy beside it.
 
 Not done
 ========

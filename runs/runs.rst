@@ -279,7 +279,7 @@ included). Records with the details are beside this file.
      - r21_drc_windows.rst
    * - r23 release 1.0.1 rebuilt from an empty build folder
      - f717d21 (layout unchanged)
-     - rebuild to the clock trunks, each database equal to r17's but global route's (same log); detailed routing and later steps not finished
+     - rebuild through detailed routing (38,144 ... 0 in eight iterations, 81 min), each database equal to r17's but global route's (same log); the ECO and later steps not finished
      - 
      - 
      - 

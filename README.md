@@ -212,9 +212,9 @@ clock slew script; `signoff`'s clock check holds the clock pins' slew.
 A release run starts from a clean checkout and an empty build folder, so
 that every flow step is built again from the committed files, never from
 a cache. A full rebuild takes about eight hours on this 15-core machine,
-most of it in detailed routing and the ECO's routing (2.5 hours to the
-clock trunks in release 1.0.1's run, and about 4.8 hours for the steps
-after them by the times of r14 to r17, record r23), so a release run must
+most of it in detailed routing and the ECO's routing (3.8 hours through
+detailed routing in release 1.0.1's run, and about 3.4 hours for the
+ECO's steps by the times of r15 to r17, record r23), so a release run must
 start first and run with nothing heavy beside it. To build any release
 from its commit:
 
@@ -247,11 +247,10 @@ power of that window. Beyond release 1.0 it contains:
 
 Its release run has not finished. `make signoff` from a clean checkout
 of commit f717d21 with an empty build folder started at 05:27 and had
-rebuilt every step up to the clock trunks by 07:57 (record r23), each
+rebuilt every step through detailed routing by 09:13 (record r23), each
 database equal byte for byte to r17's except global route's, whose log
-equals r17's apart from folder names and times. Detailed routing,
-the ECO, `signoff`, `make handoff` and `signoff --release` of 1.0.1
-have not run. Until they pass, release 1.0 is the signed-off release.
+equals r17's apart from folder names and times. The ECO, `signoff`,
+`make handoff` and `signoff --release` of 1.0.1 have not run. Until they pass, release 1.0 is the signed-off release.
 
 ### Release 1.0
 
