@@ -79,7 +79,8 @@ Ports
      - in
      - 1
      -
-     - APB clock, 10 ns, asynchronous to ``clk``.
+     - APB clock, 10 ns, asynchronous to ``clk``. May stop between
+       transfers, outside a reset.
    * - ``presetn``
      - in
      - 1
@@ -406,7 +407,8 @@ strictly between them meets all of these:
 * b does not read ``p.rd`` (``b.rs1_re = 1`` with ``b.rs1 = p.rd``, or
   ``b.rs2_re = 1`` with ``b.rs2 = p.rd``);
 * b does not write ``p.rd`` (``b.rd_we = 1`` with ``b.rd = p.rd``);
-* in class 5, b does not write the consumer's other source;
+* in class 5, b does not write the consumer's other source (``b.rd_we = 1``
+  with ``b.rd`` equal to it, x0 included);
 * b has none of ``branch``, ``store`` and ``serial`` set.
 
 The flags of p and c themselves are not checked against the last rule.
@@ -701,6 +703,8 @@ edges.
    values and the ready register is set.
 #. At the next ``pclk`` edge the ready and error registers clear and the
    side returns to idle. Only then is a new ``apb_psel`` taken.
+
+A transfer waits, with ``apb_pready`` low, for as long as ``clk`` is stopped.
 
 ``apb_pready`` is low in every other cycle, and ``apb_prdata`` holds its
 value between transfers. Every transfer that reaches the core loads
