@@ -471,7 +471,19 @@ block, a micro-op taken at edge 0 goes through these stages.
 The latency from the decode port to the rename port is therefore 7 cycles
 for a group with nothing behind it. In free flow at eight a cycle, a group
 waits one cycle in the window for the next group's links, so the latency is
-8 cycles. Both are within the limit of 10.
+8 cycles.
+
+A micro-op finds the buffer empty when nothing older is left unread in
+the buffer at the edge that takes it. Such a micro-op, with at least eight
+credits in every cycle until it reaches rename, reaches the rename port in
+cycle 10 at the latest, at every window depth. It passes the pair check at
+edge 4. Each later edge either leaves the prefetch queue empty, which ages
+the micro-op and every possible producer older than it by one, or leaves
+micro-ops in the queue, which happens only when the window was full and
+the walk took eight slots from it. The age rule of Selection therefore
+brings the micro-op to the walk, with nothing before it waiting, in cycle 8
+at the latest. A trickle of possible producers with no consumer, one a
+cycle, gives exactly 10.
 
 Decode port
 ===========
@@ -537,9 +549,15 @@ Selection
 
 In each cycle the window's micro-ops are numbered by age, k = 0 (oldest) to
 n-1. Each carries its link (distance ``d(k)``), its selected bit
-``s(k)``, its possible-producer bit ``pp(k)`` and a claimed bit (set for a
+``s(k)``, its possible-producer bit ``pp(k)``, a claimed bit (set for a
 consumer whose fused slot has already been sent while it waits for the
-window's head).
+window's head) and its age ``a(k)``. The age is the number of edges after
+the one that ends k's pair check cycle that left the prefetch queue empty,
+counted up to 3. For a micro-op that goes straight from the pair check into
+the window at edge 4, the age is 0 in cycle 5, and 1, 2 and 3 in cycles 6,
+7 and 8 if the queue stays empty. Edges that leave micro-ops in
+the queue do not count, because a consumer can wait there for room in a
+full window.
 
 For each k:
 
@@ -550,7 +568,7 @@ For each k:
 * ``settled(k)``: ``n - 1 - k >= 6``, or the window is full (n = D) and
   k < 8, or no micro-op younger than the window is anywhere in the block
   (the input register, the buffer, the read address, read data and pair
-  check stages and the prefetch queue are all empty).
+  check stages and the prefetch queue are all empty), or ``a(k) = 3``.
 * ``wait(k)``: ``pp(k) = 1``, ``fuse(k) = 0`` and ``settled(k) = 0``.
 
 Let L = min(8, C), where C is the credit count (see Credits). Walking k
@@ -575,6 +593,12 @@ Some consequences:
 
 * A possible producer leaves unfused only once its consumer question is
   settled. Pairs that straddle two groups fuse at every distance.
+* The age bounds how long a possible producer waits for a consumer that
+  decode has not sent, and with it the latency (see Pipeline). With the
+  queue empty, a producer that enters the window at edge e waits there
+  until cycle e + 4 at the latest, so its consumer must enter the window by
+  edge e + 3. When decode sends one micro-op a cycle, pairs more than three
+  apart leave unfused. At four or eight a cycle every distance fuses.
 * The full-window case keeps micro-ops moving at small depths: with the
   window full, the eight oldest micro-ops may always leave. At a depth of 14
   or more each of them already has six younger micro-ops in the window, so
@@ -754,9 +778,10 @@ reset is seen.
      - Core domain
      - APB domain
    * - ``rst_n`` alone
-     - Everything is cleared: pipeline, credits (to ``RENAME_CREDITS``),
-       ``ENABLE`` (to its reset value), the counters and the acknowledge.
-       ``dec_ready`` and ``ren_valid`` are low.
+     - The pipeline, credits (to ``RENAME_CREDITS``), ``ENABLE`` (to its
+       reset value), the counters and the acknowledge are cleared. The held
+       read data and error bit keep their values. ``dec_ready`` and
+       ``ren_valid`` are low.
      - The request toggle is held at 0. A waiting transfer ends with an
        error, and new transfers end with an error at once, until the
        release reaches the APB side.
@@ -772,7 +797,9 @@ reset is seen.
 While either reset is seen by a domain, that domain holds its toggle and
 the two stages that synchronize the other toggle at 0, and performs no
 access, so the toggles agree when the resets end and no access is replayed
-or invented. On the APB side, a transfer waiting at step 3 ends with an
+or invented. The held read data and error bit are left out of the core
+reset, because the APB side can copy them up to three ``pclk`` edges after
+the core side has seen that reset. On the APB side, a transfer waiting at step 3 ends with an
 error at the first edge where the core reset is seen, and this takes
 precedence over a matching acknowledge at the same edge. A write that the core side performed before ``presetn`` reached it
 keeps its effect. An access during a core reset ends with an error and has

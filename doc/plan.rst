@@ -155,6 +155,31 @@ Seven cycles for a group with nothing behind it, and eight in free flow,
 where a group waits for the next group's links (table in the
 specification). The limit is 10.
 
+A possible producer can also wait for a consumer that decode has not sent
+yet. Without a bound, a trickle of ``lui`` one a cycle, each with no
+consumer, held each ``lui`` until six younger ones had arrived, 13 cycles
+in all, and one every four cycles gave 31. Each micro-op therefore carries
+an age, the edges after its pair check that left the prefetch queue
+empty, up to 3, and a producer of age 3 is settled. Edges that leave
+micro-ops in the queue do not count, because a consumer held back there by
+a full window would otherwise be lost when credits come back after a
+stall. The age runs from the pair check,
+not from the write into the window, so that a micro-op that passes through
+the queue for a cycle or two at depths 12 to 15 is not held longer. The
+pair check ends at edge 4, three counted edges bring a producer to age 3
+in cycle 8, and its slot reaches the port in cycle 10, the limit, at every
+depth. In the window each entry keeps a two-bit
+count of the edges after its write that left the queue empty, skipping
+the first for an entry that came straight from the pair check, and it is
+aged at 3, or at 2 when the queue is empty now.
+
+The cost is reach under a slow decode: at one micro-op a cycle a consumer
+more than three places behind its producer arrives after the producer has
+left. At four or eight a cycle every distance up to six still fuses. The
+aged term is formed from registered bits alone and joins the selector's
+wait term early in the cycle, so it adds nothing to the select loop's
+depth.
+
 Flip-flops
 ----------
 

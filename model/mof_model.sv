@@ -82,6 +82,7 @@ module mof_model #(
     logic       selected;
     logic       producer;
     logic       claimed;
+    logic [1:0] age;
   } entry_t;
 
   // Fusion rules
@@ -297,6 +298,7 @@ module mof_model #(
     int next_window_count;
     entry_t next_queue [PREFETCH];
     int next_queue_count;
+    int carried;
     int taken;
     int next_written;
     int next_issued;
@@ -310,12 +312,12 @@ module mof_model #(
     core_reset = !core_reset_sync;
     apb_reset_seen = !apb_reset_sync_core;
 
+    // The held read data and error bit keep their values, because the APB side can still copy them after
+    // the core reset is seen here.
     if (core_reset) begin
       request_meta <= 1'b0;
       request_sync <= 1'b0;
       acknowledge <= 1'b0;
-      held_rdata <= 32'd0;
-      held_error <= 1'b0;
       class_enable <= 8'h7f;
       for (int c = 0; c < 8; c++) begin
         fused_count[c] <= 32'd0;
@@ -436,7 +438,8 @@ module mof_model #(
               partner = later;
             end
           end
-          settled = window_count - 1 - k >= REACH || (window_count == DEPTH && k < 8) || younger_empty;
+          settled = window_count - 1 - k >= REACH || (window_count == DEPTH && k < 8) || younger_empty
+                    || here.age == 2'd3;
           if (!skip) begin
             if (slots == limit) begin
               stop = k;
@@ -565,6 +568,7 @@ module mof_model #(
             next_queue_count += 1;
           end
         end
+        carried = next_window_count;
         for (int g = 0; g < check_count; g++) begin
           if (taken < refill) begin
             next_window[next_window_count] = arriving[g];
@@ -575,6 +579,13 @@ module mof_model #(
             next_queue_count += 1;
           end else begin
             $error("mof_model: prefetch queue overflow");
+          end
+        end
+
+        // An edge that leaves the queue empty ages every micro-op that passed the pair check before it.
+        for (int k = 0; k < carried; k++) begin
+          if (next_queue_count == 0 && next_window[k].age != 2'd3) begin
+            next_window[k].age = next_window[k].age + 2'd1;
           end
         end
         for (int k = 0; k < DEPTH; k++) begin

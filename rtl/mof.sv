@@ -60,6 +60,7 @@ module mof #(
   logic [D-1:0][2:0]           entry_class;
   logic [D-1:0]                entry_producer;
   logic [D-1:0]                entry_live;
+  logic [D-1:0]                entry_aged;
   logic [D-1:0]                head;
   logic [4:0]                  window_count;
   logic [REFILL_LIMIT:0]       taken;
@@ -186,6 +187,7 @@ module mof #(
     .entry_claimed(entry_claimed),
     .entry_data(entry_data),
     .entry_live(entry_live),
+    .entry_aged(entry_aged),
     .head(head),
     .window_count(window_count),
     .taken(taken)
@@ -210,6 +212,7 @@ module mof #(
     .entry_claimed(entry_claimed),
     .entry_live(entry_live),
     .entry_producer(entry_producer),
+    .entry_aged(entry_aged),
     .entry_link(entry_link),
     .head(head),
     .younger_empty(younger_empty),

@@ -95,11 +95,10 @@ module mof_csr_core #(
   end
 
   // access result
+  // No reset here: the pclk side can copy these up to three of its edges
+  // after our reset is seen, and must then find the access's own result.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      core_rdata <= '0;
-      core_error <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       core_rdata <= bad_access ? 32'd0 : read_value;
       core_error <= bad_access;
     end

@@ -12,6 +12,7 @@ module mof_select #(
   input  logic [WINDOW_DEPTH-1:0]       entry_claimed,
   input  logic [WINDOW_DEPTH-1:0]       entry_live,
   input  logic [WINDOW_DEPTH-1:0]       entry_producer,
+  input  logic [WINDOW_DEPTH-1:0]       entry_aged,
   input  logic [WINDOW_DEPTH-1:0][5:0]  entry_link,
   input  logic [WINDOW_DEPTH-1:0]       head,
   input  logic                          younger_empty,
@@ -160,9 +161,10 @@ module mof_select #(
   end
 
   // A possible producer waits until six younger entries are known, or
-  // nothing younger is left in the block. A full window also settles the
+  // nothing younger is left in the block, or it has been in the window for
+  // three cycles, which bounds the latency. A full window also settles the
   // eight oldest entries, which keeps eight a cycle moving at small depths.
-  assign wait_consumer = entry_producer & ~fuse & {D{~younger_empty}} & ~settled_by_younger & ~(among_oldest & {D{full}});
+  assign wait_consumer = entry_producer & ~entry_aged & ~fuse & {D{~younger_empty}} & ~settled_by_younger & ~(among_oldest & {D{full}});
 
   // candidates and waits up to each entry
   assign wait_stop = candidate & wait_consumer;

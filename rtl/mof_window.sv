@@ -31,6 +31,7 @@ module mof_window #(
   output logic [WINDOW_DEPTH-1:0]             entry_claimed,
   output logic [WINDOW_DEPTH-1:0][102:0]      entry_data,
   output logic [WINDOW_DEPTH-1:0]             entry_live,
+  output logic [WINDOW_DEPTH-1:0]             entry_aged,
   output logic [WINDOW_DEPTH-1:0]             head,
   output logic [4:0]                          window_count,
   output logic [REFILL_LIMIT:0]               taken
@@ -74,6 +75,10 @@ module mof_window #(
   logic [D-1:0]     valid_next;
   logic [D-1:0]     live;
   logic [D-1:0]     live_next;
+  logic [D-1:0][1:0] age;
+  logic [D-1:0]     fill_from_queue;
+  logic [D-1:0]     from_group;
+  logic             queue_empty;
 
   logic [R:1]       taken_at_least;
   logic [3:0]       stream_taken;
@@ -126,10 +131,12 @@ module mof_window #(
   always_comb begin
     for (int w = 0; w < D; w++) begin
       fill_any[w] = 1'b0;
+      fill_from_queue[w] = 1'b0;
       fill_data[w] = '0;
       for (int slot = 0; slot < Q; slot++) begin
         if (slot % QUEUE_STEP == w % QUEUE_STEP) begin
           fill_any[w] = fill_any[w] | (|(fill_offset[w] & queue_offset[slot]));
+          fill_from_queue[w] = fill_from_queue[w] | (|(fill_offset[w] & queue_offset[slot]));
           fill_data[w] = fill_data[w] | ({103{|(fill_offset[w] & queue_offset[slot])}} & queue_entry[slot]);
         end
       end
@@ -279,6 +286,34 @@ module mof_window #(
       live <= '0;
     end else begin
       live <= live_next;
+    end
+  end
+
+  // age since the pair check
+  // The age counts the edges after an entry's pair check that leave the
+  // prefetch queue empty, and includes the current cycle when the queue is
+  // empty now. An entry straight from the pair check skips its first cycle,
+  // whose opening edge was its own pair check. Edges that leave micro-ops in
+  // the queue do not count, because a consumer may wait there for room.
+  assign queue_empty = queue_count == 6'd0;
+
+  always_ff @(posedge clk) begin
+    from_group <= write & ~fill_from_queue & {D{~clear}};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < D; w++) begin
+      if (clear | write[w]) begin
+        age[w] <= 2'd0;
+      end else if (queue_empty & ~from_group[w] & (age[w] != 2'd3)) begin
+        age[w] <= age[w] + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < D; w++) begin
+      entry_aged[w] = (age[w] == 2'd3) | ((age[w] == 2'd2) & queue_empty);
     end
   end
 

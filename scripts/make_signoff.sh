@@ -44,7 +44,7 @@ run signoff signoff run signoff/mof.toml -j 10 --out build/signoff &
 (
   run scan_shift scripts/scan_shift.sh $final/6_final.v $reports/scan_chains.tsv
   run reset_xcheck scripts/reset_xcheck.sh
-  run throughput scripts/throughput_depths.sh 12 20
+  run throughput scripts/throughput_depths.sh
   run netlist scripts/netlist.sh check
 ) &
 wait

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Workload throughput and latency, and fusion reach, of mof at the window depths that the bench cannot set itself.
 #
-# Usage: scripts/throughput_depths.sh [DEPTH ...]       (default: 12 20)
+# Usage: scripts/throughput_depths.sh [DEPTH ...]       (default: every depth from 12 to 20)
 # Bars: MIN_PER_KCYCLE (default 8000) for both throughput figures, MAX_LATENCY (default 10 cycles).
 # REACH_DEPTHS (default 12 14 16 20) are the depths of the reach run, which checks its own bound; empty
 # leaves it out.
@@ -16,7 +16,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-depths=${*:-12 20}
+depths=${*:-12 13 14 15 16 17 18 19 20}
 reach_depths=${REACH_DEPTHS-12 14 16 20}
 min_rate=${MIN_PER_KCYCLE:-8000}
 max_latency=${MAX_LATENCY:-10}

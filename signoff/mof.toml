@@ -59,12 +59,12 @@ reason = "acknowledge toggle of the core side into the APB side's two-stage sync
 [[crossing]]
 scheme = "qualified"
 from = ["csr.held_address", "csr.held_wdata", "csr.held_write"]
-reason = "held by the APB side from the request toggle until the acknowledge, and read by the core side only when the synchronized request differs from its acknowledge"
+reason = "held by the APB side from the request toggle until the acknowledge, and read by the core side only when the synchronized request differs from its acknowledge; an APB reset clears them no sooner than the second pclk edge after presetn falls, when the core side, which sees that reset within three clk edges, has stopped taking accesses"
 
 [[crossing]]
 scheme = "qualified"
 from = ["csr_core.core_rdata", "csr_core.core_error"]
-reason = "loaded by the core side with the acknowledge and held, and loaded by the APB side only when the synchronized acknowledge equals its request"
+reason = "loaded by the core side at the access that sets the acknowledge and held until the next access, through a core reset too, and loaded by the APB side only when the synchronized acknowledge equals its request"
 
 # scan
 

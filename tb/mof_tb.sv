@@ -49,6 +49,7 @@ module mof_tb;
   localparam logic [7:0] ENABLE_RESET = 8'h7F;
   localparam int REACH = 6;
   localparam int RENAME_CREDITS = 40;
+  localparam int LATENCY_LIMIT = 10;
 
   // bench sizes and codes
   localparam int RING = 1024;
@@ -69,6 +70,8 @@ module mof_tb;
   localparam int APB_SETUP = 1;
   localparam int APB_ACCESS = 2;
   localparam int APB_DONE = 3;
+  localparam real CLK_START_NS = 0.37;
+  localparam real PCLK_START_NS = 3.13;
 
   // directed case variants
   localparam int V_CLEAN = 0;
@@ -219,6 +222,9 @@ module mof_tb;
   longint taken_total = 0;
   longint last_take_cycle = -1;
   int flush_after_take = -1;
+  int dec_spacing_min = 0;
+  int dec_spacing_max = 0;
+  longint dec_next_offer = 0;
 
   // rename side
   int credit_mode = CREDIT_NOW;
@@ -269,10 +275,15 @@ module mof_tb;
   bit expect_fusion = 1'b0;
   longint fused_seen[8];
   longint fused_intended[8];
+  longint fused_excused[8];
   longint singles_seen = 0;
   longint missed_links = 0;
   int latency_max = 0;
+  bit latency_bounded = 1'b0;
   int case_register = 0;
+
+  // Clear flow: from a depth of 14, the block seen empty in this cycle and every cycle since with eight credits
+  longint flow_clear_since = -1;
 
   // ENABLE as the bench knows it
   logic [7:0] enable_value = ENABLE_RESET;
@@ -299,6 +310,7 @@ module mof_tb;
   bit request_reset_hit[APB_SLOTS];
   logic [31:0] request_rdata[APB_SLOTS];
   longint request_start_cycle[APB_SLOTS];
+  realtime request_start_time[APB_SLOTS];
   int request_queue[$];
   int request_count = 0;
   int apb_state = APB_IDLE;
@@ -318,12 +330,18 @@ module mof_tb;
   longint window_out = 0;
   int workload_cycles = 4000;
   bit window_open = 1'b0;
+  int trickle_worst = 0;
+
+  // transfers crossed by a core reset, by kind: successes and errors
+  int crossed_ok[3];
+  int crossed_error[3];
 
   // reach run, pairs counted by producer position
   int reach_from = -1;
   int reach_to = -1;
   longint reach_pairs = 0;
   longint reach_fused = 0;
+  longint reach_excused = 0;
   longint reach_taken = 0;
   longint reach_left = 0;
 
@@ -361,6 +379,17 @@ module mof_tb;
     return (a < b) ? a : b;
   endfunction
 
+  function automatic real distance_to_grid(real t, real start, real step);
+    real phase = (t - start) / step;
+    real offset = (phase - $floor(phase + 0.5)) * step;
+    return (offset < 0.0) ? -offset : offset;
+  endfunction
+
+  // no clock edge of either clock within 30 ps
+  function automatic bit clear_of_edges(real t);
+    return distance_to_grid(t, CLK_START_NS, clk_half_ns) > 0.03 && distance_to_grid(t, PCLK_START_NS, 5.0) > 0.03;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // clocks
 
@@ -368,13 +397,13 @@ module mof_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
     clk_half_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    #0.37;
+    #(CLK_START_NS);
     forever #(clk_half_ns) clk = ~clk;
   end
 
   // pclk starts at an unrelated phase
   initial begin
-    #3.13;
+    #(PCLK_START_NS);
     forever begin
       #5.0;
       pclk = ~pclk;
@@ -433,6 +462,14 @@ module mof_tb;
       u.rd = 5'(keep);
       u.rd_we = 1'b0;
     end
+    return u;
+  endfunction
+
+  // a micro-op that reads and writes nothing and has no flag set, whatever its register fields
+  function automatic uop_t quiet_uop();
+    uop_t u = base_uop();
+    u.kind = plain_kind();
+    u.load = 1'b0;
     return u;
   endfunction
 
@@ -564,6 +601,17 @@ module mof_tb;
     else
       for (int k = $urandom_range(8, 1); k > 0; k--)
         dec_queue.push_back(dense_uop());
+  endfunction
+
+  // possible producers with no consumer, fillers, and pairs
+  function automatic void push_trickle_snippet();
+    int pick = $urandom_range(99);
+    if (pick < 40)
+      dec_queue.push_back(producer_uop($urandom_range(7), next_case_register()));
+    else if (pick < 75)
+      push_fillers(1);
+    else
+      push_pair($urandom_range(6), $urandom_range(6, 1));
   endfunction
 
   // lui x10 to lui x15, then ld xN,0(xN) in the same order, so every load is six places after its lui
@@ -1058,14 +1106,36 @@ module mof_tb;
     count_fused(class_id);
   endfunction
 
-  // The slot was formed two cycles ago, when the block held only micro-ops taken before that.
+  // The producer's slot was formed in cycle S = cycle - 2, and its consumer was in the block then if it was
+  // taken by S - 1. A micro-op passes the pair check four cycles after it is taken at the earliest, so a
+  // producer shown within 9 cycles of its take left before age 3, and the older settling rules held it for
+  // its consumer. From a depth of 14 a producer whose consumer was taken within three cycles of it also stays
+  // below age 3 until that consumer enters the window, because every cycle in which space holds the
+  // consumer's read back leaves the prefetch queue occupied three cycles later.
   function automatic void check_not_missed(int position);
     int i;
+    longint producer_taken = s_taken[position % RING];
+    longint consumer_taken;
+    string reason;
     for (int j = position + 1; j <= position + REACH && j < s_count; j++) begin
       i = j % RING;
-      if (s_link_distance[i] == j - position && s_select[i] == SELECT_YES && s_taken[i] <= cycle - 3)
-        fail($sformatf("selected pair left unfused: producer %s, consumer %s at distance %0d",
-                       uop_text(s_uop[position % RING]), uop_text(s_uop[i]), j - position));
+      consumer_taken = s_taken[i];
+      if (s_link_distance[i] == j - position && s_select[i] == SELECT_YES) begin
+        reason = "";
+        if (consumer_taken <= cycle - 3) begin
+          if (cycle - producer_taken < LATENCY_LIMIT)
+            reason = "the producer left before age 3";
+          else if (expected_depth >= 14 && consumer_taken - producer_taken <= 3)
+            reason = "the consumer was taken within three cycles of its producer";
+        end
+        if (reason != "")
+          fail($sformatf("selected pair left unfused, %s: producer %s taken in cycle %0d, consumer %s taken in cycle %0d at distance %0d",
+                         reason, uop_text(s_uop[position % RING]), producer_taken, uop_text(s_uop[i]),
+                         consumer_taken, j - position));
+        fused_excused[s_link_class[i]]++;
+        if (reach_producer(position))
+          reach_excused++;
+      end
     end
   endfunction
 
@@ -1082,6 +1152,11 @@ module mof_tb;
     latency = int'(cycle - s_taken[position % RING]);
     if (latency > latency_max)
       latency_max = latency;
+    // In clear flow a micro-op finds the buffer empty and has eight credits in every cycle.
+    if ((latency_bounded || (flow_clear_since >= 0 && flow_clear_since < s_taken[position % RING])) &&
+        latency > LATENCY_LIMIT)
+      fail($sformatf("micro-op %0d, taken in cycle %0d with the buffer empty, reached rename after %0d cycles, limit %0d: %s",
+                     position, s_taken[position % RING], latency, LATENCY_LIMIT, slot_text(slot)));
     if (slot.fused) begin
       check_fused(slot, position);
     end else begin
@@ -1153,7 +1228,7 @@ module mof_tb;
       return;
     end
     top_up_feed();
-    if (!dec_stop && dec_queue.size() > 0 && $urandom_range(99) >= dec_idle_percent) begin
+    if (!dec_stop && dec_queue.size() > 0 && cycle >= dec_next_offer && $urandom_range(99) >= dec_idle_percent) begin
       lanes = dec_lanes_random ? $urandom_range(dec_lanes, 1) : dec_lanes;
       count = minimum(lanes, dec_queue.size());
     end
@@ -1171,6 +1246,8 @@ module mof_tb;
         stream_push(dec_queue.pop_front());
       taken_total += count;
       last_take_cycle = cycle;
+      if (dec_spacing_max > 0)
+        dec_next_offer = cycle + $urandom_range(dec_spacing_max, dec_spacing_min);
       if (window_open)
         window_taken += count;
     end
@@ -1203,6 +1280,7 @@ module mof_tb;
     int shown = prefix_length(dut_ren_valid);
     int give;
     int delay;
+    int block_credits;
     if (core_reset_phase != 0) begin
       ren_credit = '0;
       return;
@@ -1237,6 +1315,15 @@ module mof_tb;
     returned_total += give;
     returned_by[cycle % 64] = returned_total;
     ren_credit = 4'(give);
+
+    // credit count of the block in the last cycle
+    block_credits = config_credits - int'(shown_total);
+    if (cycle - 3 >= accounting_start)
+      block_credits += int'(returned_by[(cycle - 3) % 64]);
+    if (block_credits < 8)
+      flow_clear_since = -1;
+    else if (flow_clear_since < 0 && expected_depth >= 14 && stream_complete())
+      flow_clear_since = cycle;
   endfunction
 
   function automatic void trace_cycle(bit flush, longint taken_earlier);
@@ -1279,6 +1366,7 @@ module mof_tb;
       flush_total++;
       last_flush_cycle = cycle;
       stream_reset_at = cycle + 1;
+      flow_clear_since = -1;
     end
     if (stream_reset_at == cycle) begin
       stream_clear();
@@ -1333,6 +1421,7 @@ module mof_tb;
     int index = count_index(request_address[id]);
     request_started[id] = 1'b1;
     request_start_cycle[id] = cycle;
+    request_start_time[id] = $realtime;
     if (!request_write[id] || address_bad(request_address[id], 1'b1))
       return;
     if (request_address[id] == ADDRESS_ENABLE) begin
@@ -1546,6 +1635,7 @@ module mof_tb;
     stream_clear();
     flush_cycles.delete();
     stream_reset_at = -1;
+    flow_clear_since = -1;
   endfunction
 
   function automatic void core_reset_released();
@@ -1711,6 +1801,7 @@ module mof_tb;
       for (int k = 0; k < 8; k++) begin
         fused_seen[k] = 0;
         fused_intended[k] = 0;
+        fused_excused[k] = 0;
         max_slots_in_cycle[k] = 0;
       end
       #60.0;
@@ -1815,11 +1906,14 @@ module mof_tb;
       end
     endtask
 
+    // Pairs that the age rule let go are counted when their producer leaves, and only where
+    // check_not_missed allows it.
     task check_intended();
       /* verilator unroll_disable */
       for (int k = 0; k < 8; k++)
-        if (fused_seen[k] != fused_intended[k])
-          fail($sformatf("class %0d: %0d pairs fused, the rules fuse %0d", k, fused_seen[k], fused_intended[k]));
+        if (fused_seen[k] + fused_excused[k] != fused_intended[k])
+          fail($sformatf("class %0d: %0d pairs fused and %0d left by the age rule, the rules fuse %0d", k,
+                         fused_seen[k], fused_excused[k], fused_intended[k]));
     endtask
 
     task clear_fusion_tally();
@@ -1827,8 +1921,16 @@ module mof_tb;
       for (int k = 0; k < 8; k++) begin
         fused_seen[k] = 0;
         fused_intended[k] = 0;
+        fused_excused[k] = 0;
       end
     endtask
+
+    function automatic longint excused_total();
+      longint total = 0;
+      for (int k = 0; k < 8; k++)
+        total += fused_excused[k];
+      return total;
+    endfunction
 
     // -------------------------------------------------------------------------
     // workload
@@ -1854,25 +1956,57 @@ module mof_tb;
         fail("latency probe: slots of one group left in different cycles");
     endtask
 
+    // One micro-op every `low` to `high` cycles in lane 0, from an empty block
+    task trickle(int low, int high, int count, bit mixed);
+      drain();
+      latency_max = 0;
+      dec_lanes = 1;
+      dec_spacing_min = low;
+      dec_spacing_max = high;
+      /* verilator unroll_disable */
+      for (int k = 0; k < count; k++)
+        if (mixed)
+          push_trickle_snippet();
+        else
+          dec_queue.push_back(producer_uop($urandom_range(7), next_case_register()));
+      wait_taken();
+      drain();
+      dec_spacing_min = 0;
+      dec_spacing_max = 0;
+      dec_lanes = 8;
+      if (mixed)
+        $display("latency: mixed trickle, one micro-op every %0d to %0d cycles, worst %0d cycles", low, high,
+                 latency_max);
+      else
+        $display("latency: possible producers alone, one every %0d cycles, worst %0d cycles", low, latency_max);
+      if (latency_max > trickle_worst)
+        trickle_worst = latency_max;
+    endtask
+
     task test_workload();
       int latency;
-      int latency_worst = 0;
+      int groups_worst = 0;
+      int fusing_worst;
+      int plain_worst;
+      int worst;
       logic [31:0] rate;
       credit_mode = CREDIT_NOW;
 
-      // latency with the buffer empty
+      // lone groups with the buffer empty
       /* verilator unroll_disable */
       for (int k = 0; k < 4; k++) begin
         latency_probe((k == 0) ? 8 : (k == 1) ? 1 : (k == 2) ? 5 : 8, k == 3, latency);
         if (latency != 7)
           fail($sformatf("latency probe %0d left after %0d cycles, the pipeline gives 7", k, latency));
-        if (latency > latency_worst)
-          latency_worst = latency;
+        if (latency > groups_worst)
+          groups_worst = latency;
       end
-      $display("FIGURE latency_cycles %0d", latency_worst);
+      $display("latency: lone groups, worst %0d cycles", groups_worst);
 
       // Fusing phase, classes as after reset. The buffer can hide a shortfall for a while, so when
       // more than six groups pile up inside the block the figure is the rate out instead.
+      latency_max = 0;
+      latency_bounded = 1'b1;
       feed = FEED_WORKLOAD;
       wait_cycles(300);
       $display("FIGURE fusing_start_ns %0.1f", $realtime);
@@ -1887,10 +2021,23 @@ module mof_tb;
       $display("FIGURE uops_in_per_kcycle %0d", rate);
       $display("fusing phase: %0d micro-ops in, %0d out in %0d slots, %0d cycles",
                window_taken, window_out, window_slots, workload_cycles);
-
-      // every class disabled, from an empty buffer
       feed = FEED_NONE;
       drain();
+      fusing_worst = latency_max;
+      $display("latency: fusing phase at eight a cycle, worst %0d cycles", fusing_worst);
+
+      // trickles with the classes as after reset
+      expect_fusion = 1'b1;
+      /* verilator unroll_disable */
+      for (int spacing = 1; spacing <= 5; spacing++)
+        trickle(spacing, spacing, 32, 1'b0);
+      trickle(1, 5, 200, 1'b1);
+      expect_fusion = 1'b0;
+      latency_bounded = 1'b0;
+      $display("latency: trickles, worst %0d cycles, %0d pairs left unfused by the age rule", trickle_worst,
+               excused_total());
+
+      // every class disabled, from an empty buffer
       set_enable(8'h00);
       feed = FEED_PLAIN;
       wait_cycles(200);
@@ -1903,8 +2050,13 @@ module mof_tb;
       rate = 32'(window_slots * 1000 / workload_cycles);
       $display("FIGURE slots_out_per_kcycle %0d", rate);
       $display("free flow: latency %0d cycles, %0d micro-ops in", latency_max, window_taken);
-      if (latency_max > 10)
+      if (latency_max > LATENCY_LIMIT)
         fail($sformatf("free-flow latency %0d cycles", latency_max));
+      plain_worst = latency_max;
+      worst = (groups_worst > fusing_worst) ? groups_worst : fusing_worst;
+      worst = (trickle_worst > worst) ? trickle_worst : worst;
+      worst = (plain_worst > worst) ? plain_worst : worst;
+      $display("FIGURE latency_cycles %0d", worst);
       feed = FEED_NONE;
       drain();
       set_enable(ENABLE_RESET);
@@ -1920,6 +2072,7 @@ module mof_tb;
     task reach_phase(int lead, bit throttle);
       longint pairs_before = reach_pairs;
       longint fused_before = reach_fused;
+      longint excused_before = reach_excused;
       longint end_cycle;
       int taken_from;
       int left_from;
@@ -1953,19 +2106,27 @@ module mof_tb;
       end
       feed = FEED_NONE;
       drain();
-      $display("reach: depth %0d, blocks from lane %0d, %0s, %0d of %0d pairs fused", expected_depth, lead,
-               throttle ? "credit pulses" : "full rate", reach_fused - fused_before, reach_pairs - pairs_before);
-      if (expected_depth >= 14 && reach_fused - fused_before != reach_pairs - pairs_before)
-        fail($sformatf("reach: %0d of %0d pairs fused at depth %0d with blocks from lane %0d, every pair must fuse",
+      $display("reach: depth %0d, blocks from lane %0d, %0s, %0d of %0d pairs fused, %0d left by the age rule",
+               expected_depth, lead, throttle ? "credit pulses" : "full rate", reach_fused - fused_before,
+               reach_pairs - pairs_before, reach_excused - excused_before);
+      if (expected_depth >= 14 && !throttle && reach_fused - fused_before != reach_pairs - pairs_before)
+        fail($sformatf("reach: %0d of %0d pairs fused at depth %0d with blocks from lane %0d at full rate, every pair must fuse",
                        reach_fused - fused_before, reach_pairs - pairs_before, expected_depth, lead));
+      if (expected_depth >= 14 && reach_fused - fused_before + reach_excused - excused_before != reach_pairs - pairs_before)
+        fail($sformatf("reach: %0d of %0d pairs fused and %0d left by the age rule at depth %0d with blocks from lane %0d",
+                       reach_fused - fused_before, reach_pairs - pairs_before, reach_excused - excused_before,
+                       expected_depth, lead));
     endtask
 
     // Every load is linked to its lui six places back (class 2), and no lui is a consumer, so all six
-    // links of a block of twelve are selected. A possible producer leaves without its consumer only when
-    // nothing younger is in the block, never the case with whole blocks offered back to back, or from the
-    // eight oldest entries of a full window, which from a depth of 14 have six younger entries behind them,
-    // so every pair must fuse from 14 up whatever the credits. At 12 and 13 the count depends on how the
-    // blocks fall on the decode groups, and the model, compared slot by slot, is the reference.
+    // links of a block of twelve are selected. A possible producer leaves without its consumer when nothing
+    // younger is in the block, never the case with whole blocks offered back to back, from the eight oldest
+    // entries of a full window, which from a depth of 14 have six younger entries behind them, or at age 3.
+    // At eight a cycle each load is taken within a cycle of its lui, too soon for the age rule, so every
+    // pair must fuse from 14 up at full rate. Under credit pulses a decode stall could take a load later,
+    // and the pair may then leave by the age rule where check_not_missed allows it. At 12 and 13 the count
+    // depends on how the blocks fall on the decode groups, and the model, compared slot by slot, is the
+    // reference.
     task test_reach();
       logic [31:0] rate;
       credit_mode = CREDIT_NOW;
@@ -2000,6 +2161,65 @@ module mof_tb;
           for (int variant = 0; variant < VARIANTS; variant += variant_stride)
             if (distance > 1 || !variant_needs_between(variant))
               unused = push_case(class_id, distance, variant, $urandom_range(7));
+    endtask
+
+    // At two lanes a cycle, a micro-op in the pair check's history at bank `bank` is still needed after a
+    // group that does not use that bank has passed. Kind 0 is a producer whose consumer comes four places
+    // later, and kinds 1 to 4 put a micro-op after the producer that reads the register through rs1 or rs2,
+    // writes it, or is a barrier, with the consumer six places after the producer.
+    task history_case(int bank, logic [4:0] r, int kind);
+      int classes[6] = '{0, 1, 2, 3, 4, 6};
+      int class_id = classes[(bank + int'(r) + kind) % 6];
+      int lead = (bank - (kind == 0 ? 0 : 1) - s_count - dec_queue.size()) % 8;
+      uop_t blocker = quiet_uop();
+      if (lead < 0)
+        lead += 8;
+      /* verilator unroll_disable */
+      for (int k = 0; k < lead; k++)
+        dec_queue.push_back(quiet_uop());
+      dec_queue.push_back(producer_uop(class_id, int'(r)));
+      case (kind)
+        1: begin
+          blocker.rs1 = r;
+          blocker.rs1_re = 1'b1;
+        end
+        2: begin
+          blocker.rs2 = r;
+          blocker.rs2_re = 1'b1;
+        end
+        3: begin
+          blocker.rd = r;
+          blocker.rd_we = 1'b1;
+        end
+        4: begin
+          blocker.branch = r[0];
+          blocker.store = r[1];
+          blocker.serial = !r[0] && !r[1];
+        end
+        default: ;
+      endcase
+      if (kind != 0)
+        dec_queue.push_back(blocker);
+      /* verilator unroll_disable */
+      for (int k = (kind == 0) ? 1 : 2; k < ((kind == 0) ? 4 : 6); k++)
+        dec_queue.push_back(quiet_uop());
+      dec_queue.push_back(consumer_uop(class_id, int'(r), 0));
+      if (kind == 0)
+        fused_intended[class_id]++;
+    endtask
+
+    // Every register bit is set in one of these and clear in another.
+    task run_history();
+      logic [4:0] registers[11] = '{1, 2, 4, 8, 16, 31, 30, 29, 27, 23, 15};
+      dec_lanes = 2;
+      /* verilator unroll_disable */
+      for (int bank = 0; bank < 8; bank++)
+        for (int k = 0; k < 11; k++)
+          for (int kind = 0; kind <= 4; kind++)
+            history_case(bank, registers[k], kind);
+      wait_taken();
+      drain();
+      dec_lanes = 8;
     endtask
 
     // pairs placed at every lane so that they straddle decode groups
@@ -2049,13 +2269,19 @@ module mof_tb;
       run_straddle(4);
       check_intended();
 
-      // the same cases at one to four lanes a cycle
+      // links and blockers held in the pair check's history
+      run_history();
+      check_intended();
+
+      // The same cases at one to four lanes a cycle. A consumer taken four or more cycles after its
+      // producer can come too late for the age rule.
       dec_lanes = 4;
       dec_lanes_random = 1'b1;
       run_cases(0, 7, REACH, 1);
       wait_taken(40000);
       drain();
       check_intended();
+      $display("cases at one to four lanes: %0d pairs left unfused by the age rule", excused_total());
 
       // Decode gaps let a producer leave before its consumer is taken, which the rules allow,
       // so only the per-slot checks apply here.
@@ -2456,6 +2682,47 @@ module mof_tb;
       count_high[class_id] = start + 32'd8;
     endtask
 
+    // A core reset of the minimum length falls `offset` ns after the setup edge of one transfer, with
+    // both clocks running. Kind 0 reads COUNT3 holding 0x00001234, kind 1 reads an unused address and
+    // kind 2 writes CONFIG. The core side may have done the access before it sees the reset, and the
+    // APB side may then still copy the held result, so a read of COUNT3 ends with an error or with its
+    // value from before the access, and the other two always end with an error.
+    task reset_across_access(int kind, real offset);
+      logic [11:0] address = (kind == 0) ? ADDRESS_COUNT0 + 12'h00C : (kind == 1) ? 12'h100 : ADDRESS_CONFIG;
+      logic [31:0] value = 32'h0000_1234;
+      real fall;
+      int id;
+      if (kind == 0)
+        write_register(address, value);
+      id = apb_post(kind == 2, address, 32'hDEAD_BEEF);
+      wait (request_started[id]);
+      fall = request_start_time[id] + 5.0 + offset;
+      while (!clear_of_edges(fall) || !clear_of_edges(fall + 40.0))
+        fall += 0.05;
+      #(fall - $realtime);
+      rst_n = 1'b0;
+      core_reset_asserted();
+      #40.0;
+      rst_n = 1'b1;
+      core_reset_released();
+      apb_wait(id);
+      wait_reset_done();
+      if (request_error[id]) begin
+        crossed_error[kind]++;
+        if (request_rdata[id] != '0)
+          fail($sformatf("rst_n fell %0.2f ns after the setup edge: error response to 0x%03h with read data %h",
+                         fall - request_start_time[id] - 5.0, address, request_rdata[id]));
+      end else begin
+        crossed_ok[kind]++;
+        if (kind != 0)
+          fail($sformatf("rst_n fell %0.2f ns after the setup edge: %s 0x%03h ended without an error",
+                         fall - request_start_time[id] - 5.0, (kind == 2) ? "write to" : "read of", address));
+        else if (request_rdata[id] != value)
+          fail($sformatf("rst_n fell %0.2f ns after the setup edge: COUNT3 read ended with success and %h, expected %h or an error",
+                         fall - request_start_time[id] - 5.0, request_rdata[id], value));
+      end
+    endtask
+
     task test_apb();
       logic [31:0] data;
       bit error;
@@ -2580,6 +2847,18 @@ module mof_tb;
       check_enable();
       check_counters();
       set_enable(ENABLE_RESET);
+
+      // minimum-length core resets across the crossing of one transfer
+      /* verilator unroll_disable */
+      for (int step = 0; step <= 60; step++)
+        for (int kind = 0; kind < 3; kind++)
+          reset_across_access(kind, -3.0 + 0.61 * step);
+      $display("core resets across a transfer: COUNT3 read %0d ok, %0d error; unused read %0d ok, %0d error; CONFIG write %0d ok, %0d error",
+               crossed_ok[0], crossed_error[0], crossed_ok[1], crossed_error[1], crossed_ok[2], crossed_error[2]);
+      if (crossed_ok[0] == 0 || crossed_error[0] == 0)
+        fail("core resets across a transfer: the sweep did not cross from errors to successes");
+      check_enable();
+      check_counters();
     endtask
 
     // -------------------------------------------------------------------------
