@@ -76,8 +76,10 @@ module mof_window #(
   logic [D-1:0]     live;
   logic [D-1:0]     live_next;
   logic [D-1:0][1:0] age;
+  logic [R-1:0]     queue_holds;
   logic [D-1:0]     fill_from_queue;
   logic [D-1:0]     from_group;
+  logic [R:0]       stream_exactly;
   logic             queue_empty;
 
   logic [R:1]       taken_at_least;
@@ -131,12 +133,10 @@ module mof_window #(
   always_comb begin
     for (int w = 0; w < D; w++) begin
       fill_any[w] = 1'b0;
-      fill_from_queue[w] = 1'b0;
       fill_data[w] = '0;
       for (int slot = 0; slot < Q; slot++) begin
         if (slot % QUEUE_STEP == w % QUEUE_STEP) begin
           fill_any[w] = fill_any[w] | (|(fill_offset[w] & queue_offset[slot]));
-          fill_from_queue[w] = fill_from_queue[w] | (|(fill_offset[w] & queue_offset[slot]));
           fill_data[w] = fill_data[w] | ({103{|(fill_offset[w] & queue_offset[slot])}} & queue_entry[slot]);
         end
       end
@@ -295,7 +295,28 @@ module mof_window #(
   // empty now. An entry straight from the pair check skips its first cycle,
   // whose opening edge was its own pair check. Edges that leave micro-ops in
   // the queue do not count, because a consumer may wait there for room.
-  assign queue_empty = queue_count == 6'd0;
+  // The queue is empty after an edge that takes the whole stream; we keep
+  // our own copy of that bit, so that the ages add no load to the queue
+  // count.
+  always_comb begin
+    for (int offset = 0; offset < R; offset++) begin
+      queue_holds[offset] = queue_count > 6'(offset);
+    end
+    for (int w = 0; w < D; w++) begin
+      fill_from_queue[w] = |(fill_offset[w] & queue_holds);
+    end
+    for (int x = 0; x <= R; x++) begin
+      stream_exactly[x] = stream_count == 6'(x);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      queue_empty <= 1'b1;
+    end else begin
+      queue_empty <= |(taken & stream_exactly);
+    end
+  end
 
   always_ff @(posedge clk) begin
     from_group <= write & ~fill_from_queue & {D{~clear}};
