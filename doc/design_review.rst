@@ -276,3 +276,39 @@ plan's sections Power and Clocking state what stands.
        the placeholder model's. ``signoff`` judges power and IR drop over
        the full-rate window.
      - power runs of r19 (``make power``); integration notes, section Power
+
+Row L1 came from the review of the two mends after release 1.0, the held
+APB response at a core reset and the bound on a producer's wait. A
+reviewer who had the statement of work, the changed specification and
+plan, and the RTL and reference model worked trickles, bursts, credit
+stalls, depths 12 to 20 and resets of each domain at every phase of a
+transfer through both in simulation. The held values that cross between
+the domains, including the latched address, data and direction on the
+``pclk`` side, held in every case worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Depth 12, every credit returned at once: six lanes with ``lui x1``
+       (no consumer) and five others, three cycles later eight lanes ending
+       with ``lui x2``, then one micro-op a cycle. The second group only
+       partly fits the window at its pair check, so ``lui x2`` waits a cycle
+       in the prefetch queue. With the age counted from the write into the
+       window it reaches rename in cycle 11. The same holds at depths 12 to
+       15 for a lone ``lui`` taken as credits come back after a stall that
+       filled the window and the queue.
+     - serious
+     - The age counts the edges after the pair check that leave the queue
+       empty (specification, section Selection), so a cycle in the queue
+       is not added to the three cycles of waiting. The latency argument
+       in section Pipeline no longer assumes an empty queue.
+     - bench run ``workload`` (latency figure over lone groups, the fusing
+       phase, trickles and the queue cases); ``scripts/throughput_depths.sh``
+       at every depth from 12 to 20

@@ -474,10 +474,14 @@ waits one cycle in the window for the next group's links, so the latency is
 8 cycles.
 
 A micro-op finds the buffer empty when nothing older is left unread in
-the buffer at the edge that takes it. Such a micro-op, with at least eight
-credits in every cycle until it reaches rename, reaches the rename port in
-cycle 10 at the latest, at every window depth. It passes the pair check at
-edge 4. Each later edge either leaves the prefetch queue empty, which ages
+the buffer at the edge that takes it. Such a micro-op, with a credit count
+of at least eight in every cycle from the one that ends with its take
+until it reaches rename, reaches the rename port in cycle 10 at the latest,
+at every window depth. It passes the pair check at edge 4. A cycle with
+fewer credits is a stall of rename and delays it further: after a stall
+that filled the window and the prefetch queue, a micro-op taken in the
+last cycle without credits finds no room to be read in the next cycle and
+reaches rename in cycle 11. Each later edge either leaves the prefetch queue empty, which ages
 the micro-op and every possible producer older than it by one, or leaves
 micro-ops in the queue, which happens only when the window was full and
 the walk took eight slots from it. The age rule of Selection therefore

@@ -287,3 +287,43 @@ included). Records with the details are beside this file.
      - 
      - 
      - r23_release_rebuild.rst
+   * - r24 mends of the APB response at a core reset and of the latency bound
+     - 82fd844
+     - RTL, bench, coverage and mutants (latency 10, was 13 to 31 in trickles)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r24_rtl_mends.rst
+   * - r25 layout of the mended RTL, try 1 (age from the window write)
+     - working tree before 82fd844
+     - global route (clock tree repair to +0.03 ps)
+     - -139.6 at the clock tree's start
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - r25_layout.rst
+   * - r25 try 2 (age from the pair check)
+     - 82fd844
+     - clock tree, stopped (-209.8 ps after 790 repair iterations)
+     - -648.0
+     - -1,411.3
+     - 
+     - 
+     - 
+     - 9,487
+     - r25_layout.rst
+   * - r25 try 3 (window's own queue-empty bit)
+     - 7d914fb
+     - clock tree, unfinished
+     - -370.7
+     - -625.6
+     - 
+     - 
+     - 
+     - 9,567
+     - r25_layout.rst

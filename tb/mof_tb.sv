@@ -50,6 +50,7 @@ module mof_tb;
   localparam int REACH = 6;
   localparam int RENAME_CREDITS = 40;
   localparam int LATENCY_LIMIT = 10;
+  localparam int LATENCY_AFTER_STALL = 11;
 
   // bench sizes and codes
   localparam int RING = 1024;
@@ -224,6 +225,8 @@ module mof_tb;
   int flush_after_take = -1;
   int dec_spacing_min = 0;
   int dec_spacing_max = 0;
+  int dec_burst_percent = 0;
+  int trickle_producer_percent = 40;
   longint dec_next_offer = 0;
 
   // rename side
@@ -282,8 +285,14 @@ module mof_tb;
   bit latency_bounded = 1'b0;
   int case_register = 0;
 
-  // Clear flow: from a depth of 14, the block seen empty in this cycle and every cycle since with eight credits
+  // Clear flow: the block seen empty in this cycle and every cycle since with eight credits
   longint flow_clear_since = -1;
+
+  // the one micro-op that a latency case follows, and the last cycle with fewer than eight credits
+  longint probe_position = -1;
+  int probe_latency = 0;
+  int probe_take_credits = -1;
+  longint credits_short_cycle = -1;
 
   // ENABLE as the bench knows it
   logic [7:0] enable_value = ENABLE_RESET;
@@ -331,6 +340,11 @@ module mof_tb;
   int workload_cycles = 4000;
   bit window_open = 1'b0;
   int trickle_worst = 0;
+  int passage_worst = 0;
+  string passage_worst_case = "";
+  int full_queue_worst[4] = '{default: 0};
+  string full_queue_worst_case[4];
+  string stall_take_failure = "";
 
   // transfers crossed by a core reset, by kind: successes and errors
   int crossed_ok[3];
@@ -373,6 +387,16 @@ module mof_tb;
     int n = 0;
     while (n < 8 && valid[n]) n++;
     return n;
+  endfunction
+
+  function automatic string credit_start_text(int lead);
+    if (lead < 0)
+      return "the cycle after its take";
+    if (lead == 0)
+      return "its take cycle";
+    if (lead == 1)
+      return "the cycle before its take";
+    return $sformatf("%0d cycles before its take", lead);
   endfunction
 
   function automatic int minimum(int a, int b);
@@ -606,9 +630,9 @@ module mof_tb;
   // possible producers with no consumer, fillers, and pairs
   function automatic void push_trickle_snippet();
     int pick = $urandom_range(99);
-    if (pick < 40)
+    if (pick < trickle_producer_percent)
       dec_queue.push_back(producer_uop($urandom_range(7), next_case_register()));
-    else if (pick < 75)
+    else if (pick < trickle_producer_percent + (100 - trickle_producer_percent) * 7 / 12)
       push_fillers(1);
     else
       push_pair($urandom_range(6), $urandom_range(6, 1));
@@ -1152,6 +1176,8 @@ module mof_tb;
     latency = int'(cycle - s_taken[position % RING]);
     if (latency > latency_max)
       latency_max = latency;
+    if (position == probe_position)
+      probe_latency = latency;
     // In clear flow a micro-op finds the buffer empty and has eight credits in every cycle.
     if ((latency_bounded || (flow_clear_since >= 0 && flow_clear_since < s_taken[position % RING])) &&
         latency > LATENCY_LIMIT)
@@ -1230,6 +1256,8 @@ module mof_tb;
     top_up_feed();
     if (!dec_stop && dec_queue.size() > 0 && cycle >= dec_next_offer && $urandom_range(99) >= dec_idle_percent) begin
       lanes = dec_lanes_random ? $urandom_range(dec_lanes, 1) : dec_lanes;
+      if (dec_burst_percent > 0)
+        lanes = ($urandom_range(99) < dec_burst_percent) ? $urandom_range(8, 1) : 1;
       count = minimum(lanes, dec_queue.size());
     end
     valid = 8'((1 << count) - 1);
@@ -1320,10 +1348,15 @@ module mof_tb;
     block_credits = config_credits - int'(shown_total);
     if (cycle - 3 >= accounting_start)
       block_credits += int'(returned_by[(cycle - 3) % 64]);
-    if (block_credits < 8)
+    // In clear flow the prefetch queue stays empty from a depth of 14 and holds at most two micro-ops below
+    // it, so reads keep up with decode and every micro-op taken finds the buffer empty, at every depth.
+    if (block_credits < 8) begin
       flow_clear_since = -1;
-    else if (flow_clear_since < 0 && expected_depth >= 14 && stream_complete())
+      credits_short_cycle = cycle - 1;
+    end else if (flow_clear_since < 0 && stream_complete())
       flow_clear_since = cycle;
+    if (probe_position >= 0 && probe_position < s_count && s_taken[probe_position % RING] == cycle - 1)
+      probe_take_credits = block_credits;
   endfunction
 
   function automatic void trace_cycle(bit flush, longint taken_earlier);
@@ -1956,31 +1989,149 @@ module mof_tb;
         fail("latency probe: slots of one group left in different cycles");
     endtask
 
-    // One micro-op every `low` to `high` cycles in lane 0, from an empty block
-    task trickle(int low, int high, int count, bit mixed);
+    // One micro-op every `low` to `high` cycles in lane 0, from an empty block, or in `burst_percent` of
+    // the takes a burst of one to eight lanes
+    task trickle(int low, int high, int count, bit mixed, int burst_percent = 0);
       drain();
       latency_max = 0;
       dec_lanes = 1;
       dec_spacing_min = low;
       dec_spacing_max = high;
+      dec_burst_percent = burst_percent;
       /* verilator unroll_disable */
       for (int k = 0; k < count; k++)
         if (mixed)
           push_trickle_snippet();
         else
           dec_queue.push_back(producer_uop($urandom_range(7), next_case_register()));
-      wait_taken();
+      wait_taken(4000 + 5 * count);
       drain();
       dec_spacing_min = 0;
       dec_spacing_max = 0;
+      dec_burst_percent = 0;
       dec_lanes = 8;
-      if (mixed)
+      if (burst_percent > 0)
+        $display("latency: mixed trickle, one micro-op every %0d to %0d cycles or %0d%% bursts of 1 to 8, worst %0d cycles",
+                 low, high, burst_percent, latency_max);
+      else if (mixed)
         $display("latency: mixed trickle, one micro-op every %0d to %0d cycles, worst %0d cycles", low, high,
                  latency_max);
       else
         $display("latency: possible producers alone, one every %0d cycles, worst %0d cycles", low, latency_max);
       if (latency_max > trickle_worst)
         trickle_worst = latency_max;
+    endtask
+
+    // Tasks resume on a rising edge of clk, at edge `cycle`, and what they queue for decode then is taken at
+    // the next edge.
+    task wait_edge(longint number);
+      while (cycle < number)
+        @(posedge clk);
+    endtask
+
+    // Edge -gap takes lui x1, which has no consumer, and `first_size - 1` fillers. Edge 0 takes seven
+    // fillers and then lui x2, and one filler a cycle follows. The waiting lui x1 leaves too little room in
+    // a window of 12 entries, or of 13 with a first group of six, so lui x2 stays in the prefetch queue for
+    // a cycle after its pair check.
+    task queue_passage(int first_size, int gap);
+      int latency;
+      longint start;
+      longint first_position;
+      longint take_edge;
+      drain();
+      start = cycle;
+      first_position = s_count;
+      dec_queue.push_back(producer_uop(0, 1));
+      push_fillers(first_size - 1);
+      take_edge = start + gap + 1;
+      wait_edge(take_edge - 1);
+      push_fillers(7);
+      probe_position = s_count + 7;
+      probe_latency = 0;
+      dec_queue.push_back(producer_uop(0, 2));
+      /* verilator unroll_disable */
+      for (int k = 1; k <= 12; k++) begin
+        wait_edge(take_edge + k - 1);
+        push_fillers(1);
+      end
+      drain();
+      if (s_taken[first_position % RING] != start + 1 || s_taken[probe_position % RING] != take_edge)
+        fail($sformatf("queue passage: groups taken at edges %0d and %0d, planned %0d and %0d",
+                       s_taken[first_position % RING], s_taken[probe_position % RING], start + 1, take_edge));
+      latency = probe_latency;
+      probe_position = -1;
+      if (latency > passage_worst) begin
+        passage_worst = latency;
+        passage_worst_case = $sformatf("first group of %0d taken %0d cycles ahead", first_size, gap);
+        if (gap == 1)
+          passage_worst_case = $sformatf("first group of %0d taken a cycle ahead", first_size);
+      end
+    endtask
+
+    // Rename holds every credit while decode sends `depth + queue + credits - short_by` fillers, which
+    // leaves nothing unread in the buffer. Rename then returns eight credits a cycle. lui x2 is taken alone
+    // at the end of cycle F + lead, where F is the first cycle with eight credits, and one filler a cycle
+    // follows.
+    task full_queue_take(int short_by, int lead);
+      int latency;
+      int queue_depth = 8 * ((48 - expected_depth + 7) / 8);
+      longint first_credit_cycle;
+      longint take_edge;
+      longint take_cycle;
+      longint short_cycle;
+      bit stated;
+      settle_credits();
+      credit_mode = CREDIT_HOLD;
+      credit_grant = 0;
+      push_fillers(expected_depth + queue_depth + config_credits - short_by);
+      wait_taken();
+      wait_cycles(16);
+      credit_grant = 1 << 20;
+      first_credit_cycle = cycle + 3;
+      take_edge = first_credit_cycle + lead;
+      dec_lanes = 1;
+      wait_edge(take_edge - 1);
+      probe_position = s_count;
+      probe_latency = 0;
+      probe_take_credits = -1;
+      dec_queue.push_back(producer_uop(0, 2));
+      push_fillers(12);
+      wait_taken();
+      wait_cycles(14);
+      if (s_taken[probe_position % RING] != take_edge || credits_short_cycle != first_credit_cycle - 1)
+        fail($sformatf("full window and queue: lui x2 taken at edge %0d, planned %0d, last cycle short of credits %0d, planned %0d",
+                       s_taken[probe_position % RING], take_edge, credits_short_cycle, first_credit_cycle - 1));
+      take_cycle = s_taken[probe_position % RING];
+      short_cycle = credits_short_cycle;
+      credit_mode = CREDIT_NOW;
+      credit_grant = 0;
+      dec_lanes = 8;
+      drain();
+      latency = probe_latency;
+      probe_position = -1;
+
+      // bound applies with eight credits from the take cycle on, by the bench's count
+      if (short_cycle < take_cycle) begin
+        if (latency > full_queue_worst[lead + 1]) begin
+          full_queue_worst[lead + 1] = latency;
+          full_queue_worst_case[lead + 1] = $sformatf("%0d fillers short of a full queue", short_by);
+        end
+        return;
+      end
+
+      // A take in a cycle short of credits is a rename stall and outside the bound. The specification gives
+      // 11 cycles for a full window and queue and a take in the last cycle without credits. With room left
+      // in the queue it gives no figure, and we hold those runs to 11 as an upper bound.
+      stated = short_by == 0 && take_cycle == short_cycle && probe_take_credits == 0;
+      if (short_by == 0 && !stated)
+        fail($sformatf("full window and queue: lui x2 taken in cycle %0d with %0d credits, planned none in the last cycle short of credits, %0d",
+                       take_cycle, probe_take_credits, short_cycle));
+      $display("latency: lui x2 after a credit stall (%0d fillers short of a full queue), taken with %0d credits, eight credits from %s, %0d cycles, outside the bound (a rename stall in its take cycle)",
+               short_by, probe_take_credits, credit_start_text(int'(take_cycle - short_cycle - 1)), latency);
+      if (stall_take_failure == "" && (stated ? latency != LATENCY_AFTER_STALL : latency > LATENCY_AFTER_STALL))
+        stall_take_failure = $sformatf("lui x2 taken with %0d credits after a credit stall (%0d fillers short of a full queue) reached rename after %0d cycles, %s %0d",
+                                       probe_take_credits, short_by, latency,
+                                       stated ? "the specification gives" : "upper bound", LATENCY_AFTER_STALL);
     endtask
 
     task test_workload();
@@ -2032,10 +2183,35 @@ module mof_tb;
       for (int spacing = 1; spacing <= 5; spacing++)
         trickle(spacing, spacing, 32, 1'b0);
       trickle(1, 5, 200, 1'b1);
+
+      // Below a depth of 14 a full window lets a producer leave ahead of its consumer, which the
+      // selected-pair checks do not allow for.
+      expect_fusion = expected_depth >= 14;
+      trickle_producer_percent = 60;
+      trickle(1, 5, 6000, 1'b1, 50);
+      trickle_producer_percent = 40;
       expect_fusion = 1'b0;
       latency_bounded = 1'b0;
       $display("latency: trickles, worst %0d cycles, %0d pairs left unfused by the age rule", trickle_worst,
                excused_total());
+
+      // lui x2 through the prefetch queue behind a waiting lui x1
+      /* verilator unroll_disable */
+      for (int first_size = 5; first_size <= 6; first_size++)
+        for (int gap = 1; gap <= 3; gap++)
+          queue_passage(first_size, gap);
+      $display("latency: lui x2 behind a waiting lui x1, worst %0d cycles (%s)", passage_worst, passage_worst_case);
+
+      // lui x2 after a credit stall that filled the window and the prefetch queue
+      /* verilator unroll_disable */
+      for (int lead = -1; lead <= 2; lead++)
+        for (int short_by = 0; short_by <= 16; short_by += (short_by < 8) ? 4 : 8)
+          full_queue_take(short_by, lead);
+      /* verilator unroll_disable */
+      for (int lead = -1; lead <= 2; lead++)
+        if (full_queue_worst_case[lead + 1] != "")
+          $display("latency: lui x2 after a full window and queue, eight credits from %s, worst %0d cycles (%s)",
+                   credit_start_text(lead), full_queue_worst[lead + 1], full_queue_worst_case[lead + 1]);
 
       // every class disabled, from an empty buffer
       set_enable(8'h00);
@@ -2056,7 +2232,22 @@ module mof_tb;
       worst = (groups_worst > fusing_worst) ? groups_worst : fusing_worst;
       worst = (trickle_worst > worst) ? trickle_worst : worst;
       worst = (plain_worst > worst) ? plain_worst : worst;
+      worst = (passage_worst > worst) ? passage_worst : worst;
+      /* verilator unroll_disable */
+      for (int lead = -1; lead <= 2; lead++)
+        worst = (full_queue_worst[lead + 1] > worst) ? full_queue_worst[lead + 1] : worst;
       $display("FIGURE latency_cycles %0d", worst);
+      if (passage_worst > LATENCY_LIMIT)
+        fail($sformatf("lui x2 behind a waiting lui x1 (%s) reached rename after %0d cycles, limit %0d",
+                       passage_worst_case, passage_worst, LATENCY_LIMIT));
+      /* verilator unroll_disable */
+      for (int lead = -1; lead <= 2; lead++)
+        if (full_queue_worst[lead + 1] > LATENCY_LIMIT)
+          fail($sformatf("lui x2 after a full window and queue (%s, eight credits from %s) reached rename after %0d cycles, limit %0d",
+                         full_queue_worst_case[lead + 1], credit_start_text(lead), full_queue_worst[lead + 1],
+                         LATENCY_LIMIT));
+      if (stall_take_failure != "")
+        fail(stall_take_failure);
       feed = FEED_NONE;
       drain();
       set_enable(ENABLE_RESET);

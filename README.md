@@ -11,77 +11,96 @@ reused in all 96 cores. Its own timing is therefore its flat timing.
 
 ![placed layout](runs/mof_placed.png)
 
-Final layout of run r17, the signed-off layout (`make picture RUN=r17`
-at commit 535d06a): flip-flops coloured by unit (buffer blue, pair check
-orange, prefetch queue green, window red, merge brown, credit pink, APB
-cyan), every other cell grey, the sixteen macros outlined in their two
-columns at the west edge. Filler, tap and decap cells are not drawn.
+Final layout of run r17, release 1.0's layout, of the RTL before the
+mends of commit 82fd844 (`make picture RUN=r17` at commit 535d06a):
+flip-flops coloured by unit (buffer blue, pair check orange, prefetch
+queue green, window red, merge brown, credit pink, APB cyan), every other
+cell grey, the sixteen macros outlined in their two columns at the west
+edge. Filler, tap and decap cells are not drawn.
 
 ## Status
 
-The block is **signed off**: release 1.0 (commit aef2cc9) is the layout of
-run r17, with SIGNOFF PASS of `make signoff` from a clean checkout and
-every project check passed. Release 1.0.1 keeps that layout, RTL,
-constraints and flow, and corrects the hand-off: power at full rate and at
-idle for the chip's budget, with `signoff` now judging power and IR drop
-over the full-rate window; the scan capture protocol and a gate-level run
-that shows it; the finer clock gating that was weighed and not taken;
-pictures of the signed-off layout; the router checker's extra markers
-explained; and DRC on further windows. Its release run from an empty
-build folder has not finished (record r23), so release 1.0.1 is not yet
-signed off, and release 1.0 is the signed-off release.
+The block at its current RTL is **not signed off**. Commit 82fd844 mended
+two defects of the RTL released as 1.0 (record r24):
 
-The RTL was frozen at commit 9679dfb (`WINDOW_DEPTH` 16). One change
-followed, from a failing test: below a depth of 14 the window refill now
-takes back every entry that the walk frees (commit c939e0e, design review
-rows T1 and T2). At depth 16 it is proved equivalent to the frozen RTL
-(`make equivalence`), and the flow's synthesis of it gives the same
-database, so the frozen netlist stands.
+- an APB transfer whose core access was done just before a core reset
+  could end with success and read data 0, because the core reset cleared
+  the held read data and error bit before the APB side copied them;
+- a possible producer could wait without bound for a consumer that decode
+  had not sent, so micro-ops that trickled into an empty buffer reached
+  rename after up to 31 cycles against the limit of 10.
 
-The signed-off layout is run r17: netlist of the frozen RTL, placement of
-r10, r14's clock tree, trunk step and routing, r15's ECO (repair, routing
-with the trunks' wiring restored, fixes without routing), then the ECO's
-last steps, which routed again the nets beside the trunks and mended the
-router's patches facing a trunk's corner (`flow/eco_corner.tcl`,
-`runs/r17_corner_patches.rst`). Setup at SS is met by 6.3 ps and hold by
-6.3 ps at FF (12.1 at TT, 20.4 at SS), which leaves the 4 to 6 ps that
-flat chip timing reads worse inside a block. The 48% starting utilization
-gives a die of 117.901 um by 186.242 um (21,958.1 um2), with the core
-113.832 um by 181.980 um, 2 um inside it. The outline is a locked goal.
-`signoff/pending` is empty.
+The mended RTL passes the bench, coverage, mutants and the four-state
+reset simulation, and every depth from 12 to 20 meets throughput and the
+latency limit. Its layout, run r25, has not been finished: placement of
+the mended netlist came out far worse in setup than release 1.0's
+(-370.7 ps on 5,294 endpoints against -5.5 ps on 4), and its clock tree
+repair had not converged when this was written (`runs/r25_layout.rst`).
+`make signoff` has not run on the mended RTL, and `signoff/pending`
+lists every check that waits for its final database.
+
+Release 1.0 (commit aef2cc9, layout r17) is the last signed-off release,
+and it contains both defects. Release 1.0.1, hand-off corrections on
+r17's layout, was never released: its release run had not finished when
+the mends came, and they replace it. Its power, test and picture work
+stays in the tree, and its figures describe r17's layout.
+
+### The mended RTL
+
+Figures of commit 82fd844 or later, at `WINDOW_DEPTH` 16 unless stated.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| micro-ops in per kcycle, fusion on | at least 8,000 | 8,000 | bench `workload`, c939e0e |
-| slots out per kcycle, fusion off | at least 8,000 | 8,000 | bench `workload`, c939e0e |
-| latency, buffer empty | at most 10 cycles | 7 | bench `workload`, c939e0e |
-| throughput at depths 12 to 20 | 8,000 in and out | 8,000 in and 8,000 out at every depth from 12 to 20 (frozen RTL: 7,903 in at 12) | `make throughput` and `scripts/throughput_depths.sh 13 ... 19`, c939e0e |
-| bench runs, RTL | all pass | 11 of 11 | `make bench`, b777f6c |
+| micro-ops in per kcycle, fusion on | at least 8,000 | 8,000 | bench `workload` |
+| slots out per kcycle, fusion off | at least 8,000 | 8,000 | bench `workload` |
+| latency, buffer empty | at most 10 cycles | 10: the worst over lone groups (7), the fusing phase at eight a cycle with the classes enabled (8), trickles of possible producers at one every 1, 2, 3, 4 and 5 cycles (10, 10, 10, 10, 7), a mixed trickle at one every 1 to 5 cycles with the classes at reset, with and without bursts (10), and the prefetch queue cases of design review row L1 (10); a take in the last cycle of a rename stall gives 11, outside the bound as the specification states | bench `workload` (`FIGURE latency_cycles`, the goal `bench_latency_cycles`) |
+| throughput and latency at depths 12 to 20 | 8,000 in and out, at most 10 cycles | 8,000 in and out and a latency of 10 at every depth from 12 to 20 | `make throughput` |
+| fusion reach, stream of design review row T1 | reach follows depth | every pair fused at depths 14, 16 and 20, 979 in 1,000 at 12 | bench `reach`, `make throughput` |
+| bench runs, RTL | all pass | 11 of 11 | `make bench` |
+| RTL coverage | 90% lines and branches | 100% lines, 100% branches | `make coverage` |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20; the four survivors are those of `tests/mutants` | `make mutants` |
+| synthesized size | the measured size | 63,510 cells, 9,363 flip-flops (release 1.0: 62,976 and 9,314) | `flow/netlist` |
+| setup slack at SS after placement | about -55 ps | -370.7 ps, 5,294 endpoints (release 1.0's r10: -5.5 ps, 4) | r25 |
+
+The latency figure is the worst decode-to-rename time of every micro-op
+that finds the buffer empty in the workload run's phases above, checked
+one by one against 10. Its parts are printed by the run. The trickles are
+where a possible producer waits for a consumer that decode has not sent,
+the case that the age of section Selection of the specification bounds.
+
+### Release 1.0's layout (r17), RTL before the mends
+
+These figures are of release 1.0's layout, whose RTL has the two defects.
+They stand until the mended RTL's layout replaces them. The release was
+signed off with SIGNOFF PASS of `make signoff` and every project check.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
 | gate-level runs, routed netlist | all pass | 22 of 22 | `make signoff` on r17, b159940 |
-| RTL coverage | 90% lines and branches | 100% lines, 100% branches | `make coverage`, c939e0e |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20; the four survivors proved equivalent | `make mutants`, c939e0e; `make mutant-proofs`, cff90d9 |
 | scan chains | 8 within 5% | 1,165 or 1,164 flip-flops each, one lockup latch; shift simulation passes on the final netlist | `scripts/scan_shift.sh` in `make signoff` on r17, b159940 |
 | scan capture with the gates closed | a gate's enable fault is observed | a queue write is seen on the chains after a capture edge with `test_mode` 0 (53 of 53 bits), is lost with the queue gate's enable forced to 0, and is seen again with `test_mode` held at 1, the escape of design review row P4 | `scripts/scan_capture.sh` on r17 (record r20) |
 | placed instances (no fill, decap, tap or macro) | the measured size; about 50,000 was first estimated | 65,621 (r10), 65,833 (r09); 77,307 cells routed (r09) | r10, d4e3163; r09, 7b6f250 |
-| setup slack at SS after placement | about -55 ps | -5.5 ps, 4 endpoints, after `repair_design` | r10, d4e3163 |
-| clock insertion and skew at SS | at most 350 ps, 80 ps | final layout: 327.5 ps and 61.8 ps at SS, 248.4 and 50.3 at TT, 206.1 and 44.9 at FF (r14: 327.5 and 62.4 at SS; r09: 373.3, 101.0) | `scripts/clock_tree_report.sh` in `make signoff` on r17, b159940 |
+| clock insertion and skew at SS | at most 350 ps, 80 ps | 327.5 ps and 61.8 ps at SS, 248.4 and 50.3 at TT, 206.1 and 44.9 at FF | `scripts/clock_tree_report.sh` in `make signoff` on r17, b159940 |
 | global route overflow | none | none, after eleven rip-up iterations | r14, 7f43a69 |
-| detailed route | no violation | sign-off's routing check: 0 violations, 0 opens, 0 shorts (r15: 14 corner-spacing markers, each between a trunk and another net; r14: 66; r12b: 145); the router: r14 38,144 ... 0 in 91 min, r15's ECO routing 38,670 ... 0 in nine iterations, r17's routing of 14 nets 115 ... 0 in six | `make signoff` on r17, b159940; r14, 7f43a69; r15, cdc2f94 |
-| setup at SS, `func` | 0 ps | +6.3 ps (r15: +6.2 ps; r14: +5.3 ps; r12: -13.8 ps on 11 endpoints; r09: -123.6 ps) | `make signoff` on r17, b159940 |
-| hold at FF, `func` and `shift` | 0 ps | +6.3 ps at FF, +12.1 at TT, +20.4 at SS (r14: +6.1 ps at FF; r12b: +0.1 ps; r09: -18.3 ps) | `make signoff` on r17, b159940 |
-| shift setup | 0 ps | +1,039.2 ps at SS (r09, before the scan ports were put on their chains' clocks: -4.27 ns at `scan_in[6]`) | `make signoff` on r17, b159940 |
-| power at full rate (fusing phase) | for the chip's budget | 147.5 mW at TT (logic 48.4, macros 99.0 by the kit's placeholder model plus 1.2 mW each), 162.6 mW at FF (logic 63.5); release 1.0's whole-run average: 143.1 mW | `make power` on r17, 5b6c25f (record r19) |
+| detailed route | no violation | sign-off's routing check: 0 violations, 0 opens, 0 shorts | `make signoff` on r17, b159940 |
+| setup at SS, `func` | 0 ps | +6.3 ps | `make signoff` on r17, b159940 |
+| hold at FF, `func` and `shift` | 0 ps | +6.3 ps at FF, +12.1 at TT, +20.4 at SS | `make signoff` on r17, b159940 |
+| shift setup | 0 ps | +1,039.2 ps at SS | `make signoff` on r17, b159940 |
+| power at full rate (fusing phase) | for the chip's budget | 147.5 mW at TT (logic 48.4, macros 99.0 by the kit's placeholder model plus 1.2 mW each), 162.6 mW at FF (logic 63.5) | `make power` on r17, 5b6c25f (record r19) |
 | power at idle (clocks running, drained) | for the chip's budget | 102.8 mW at TT (logic 4.2, macros 98.6 by the placeholder model), 104.1 mW at FF (logic 5.4) | `make power` on r17, 5b6c25f (record r19) |
-| static IR drop, at full rate | at most 2% | VDD 1.12%, VSS 1.13% (release 1.0, whole-run average: 1.10%, 1.13%; r09: 4.23%, 3.26%) | `signoff --only power,ir` on r17, f717d21 (record r19) |
-| slew and capacitance | the cells' limits | none over (r12: 2 pins at 0.3209 and 0.3202 ns; r09: 193) | `make signoff` on r17, b159940 |
-| DRC and LVS | clean | DRC: no marker on the 46 of 228 windows drawn, nor on 27 further draws (`--seed` 2 to 15, and 13 seeds chosen to reach the rest), 224 distinct windows in all; the other four were never drawn in 117 draws (r15: M2.S.6 1 and M3.S.6 4, each on a corner-spacing marker of the routing check); LVS passes | `make signoff` on r17, b159940; further draws on r17 (seeds 2 to 15 after 288de59, the 13 of record r21 at 21d94ea) |
-| rule report | clean | clean: no clock trunk shape below M6 away from pins (r12b: 1,654; r09: 17,182), padding and reserved tracks clean | `scripts/rule_report.sh` in `make signoff` on r17, b159940 |
+| static IR drop, at full rate | at most 2% | VDD 1.12%, VSS 1.13% | `signoff --only power,ir` on r17, f717d21 (record r19) |
+| slew and capacitance | the cells' limits | none over | `make signoff` on r17, b159940 |
+| DRC and LVS | clean | DRC: no marker on 224 of the 228 windows (46 drawn by `make signoff`, 27 further draws); four never drawn in 117 draws; LVS passes | `make signoff` on r17, b159940; record r21 |
+| rule report | clean | clean: every qualifying cell padded, no clock trunk shape below M6 away from pins, reserved tracks free | `scripts/rule_report.sh` in `make signoff` on r17, b159940 |
 | starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r10, d4e3163 |
 | SLVT share | at most 25% | 10.9% of 72,615 cells, final layout | `scripts/vt_mix.sh` in `make signoff` on r17, b159940 |
 
-The run table and the records of each run are in `runs/`. The macro
-power figures are estimates: the kit's `fakeregfile_32x46` is a
-placeholder that charges every clock edge, read or not.
+The 48% starting utilization gives a die of 117.901 um by 186.242 um
+(21,958.1 um2), with the core 113.832 um by 181.980 um, 2 um inside it.
+The outline is a locked goal, and the mended RTL's floorplan keeps it. The
+run table and the records of each run are in `runs/`. The macro power
+figures are estimates: the kit's `fakeregfile_32x46` is a placeholder
+that charges every clock edge, read or not.
 
 ![clock trunks](runs/mof_clock_trunks.png)
 
@@ -109,114 +128,109 @@ setup, slew and scan repair cells (`runs/r09_density_and_grt.rst`).
 
 ### Closed
 
+On the mended RTL:
+
 - Specification of the ports and registers, implementation plan and design
-  review (`doc/`), with the review of the refill change and of the power
-  and test plan after release 1.0 (rows P1 to P5).
-- Reference model and self-checking bench, locked as released; `signoff`
-  lock, design, bench, coverage and mutants pass, and gate-level
-  simulation passes on the synthesized, clock-tree and routed netlists.
-- Throughput of eight micro-ops in and eight slots out at every depth from
-  12 to 20.
+  review (`doc/`), with the review of the refill change, of the power and
+  test plan after release 1.0 (rows P1 to P5) and of the two mends (row
+  L1). The specification states the held APB response at a core reset
+  (sections Resets and APB handshake), the age of a possible producer
+  (section Selection) and the latency bound with its argument (section
+  Pipeline), and closes three gaps of the ports: class 5 against a write
+  of x0, `pclk` stopping between transfers, and a transfer while `clk` is
+  stopped.
+- Reference model and self-checking bench following both mends: `signoff`
+  lock, design, bench, coverage and mutants pass; the bench's `apb` run
+  sweeps a core reset across the crossing, and its `workload` run checks
+  the latency of every micro-op of its trickles and queue cases against
+  10. Each new test fails on the RTL before the mends (record r24).
+- Throughput of eight micro-ops in and eight slots out and a latency of at
+  most 10 cycles at every depth from 12 to 20 (`make throughput`).
 - Fusion reach on the stream of design review T1 (six `lui` and their six
   loads at eight a cycle): every pair fuses at depths 14, 16 and 20, and
   979 in 1,000 at 12, where one pair in twelve is lost when the first
   block starts at lane 1 (bench run `reach`, `make throughput`).
+- Four-state reset simulation; the flow through placement with its gates,
+  `signoff --early` and the floorplan check on the mended netlist's
+  placement (r25).
+
+On release 1.0's layout (r17), RTL before the mends:
+
 - Constraints for the `func` and `shift` modes, with the scan ports on
   their chain's clock and `clk` and `pclk` synchronous in shift; `signoff`
   sdc, constrained and exceptions pass on r17.
 - Floorplan, macro columns with channels, pins by side, power grid on M8
   and M9, padding of cells with six or more signal pins, reserved M6 and
-  M7 tracks, scan flip-flops; the floorplan check passes.
-- Eight scan chains stitched by location before the clock tree, with a
-  lockup latch between the `pclk` and `clk` flip-flops.
+  M7 tracks, scan flip-flops, eight scan chains stitched by location with
+  a lockup latch between the `pclk` and `clk` flip-flops.
+- Routing with no violation, DRC on 224 of 228 windows and LVS clean,
+  timing and electrical met at every corner in both modes, clock tree
+  within 350 ps and 80 ps, rule report clean, power and IR drop at full
+  rate, gate-level simulation and equivalence of the final netlist, and
+  the hand-off views and pin order file: SIGNOFF PASS of `make signoff`
+  and of release 1.0 (records r14 to r22).
 - Scan capture protocol: `test_mode` follows `scan_en` and is 0 in
   capture (specification, section Test mode; integration notes, section
-  Test). `make scan-capture` on r17's final netlist shows a queue write
-  in capture, its loss with the queue gate's enable stuck at 0, and the
-  escape of that fault with `test_mode` at 1 (record r20).
-- Global routing without overflow (r10, r14).
-- Detailed routing with no violation of the router's checker, no DRC
-  marker and no antenna violation: `signoff` routing and drc pass on
-  r17, after the nets beside the trunks were routed again and the
-  router's patches facing a trunk's corner were mended (r15's 14
-  corner-spacing markers).
-- The router checker's extra markers: run on a written database in the
-  ECO's 10 um strips, the checker marks 1,130 places on r17's final
-  layout that `signoff` does not. Every one lies within 42 nm of a line
-  4.0 um from an edge of the checker's own 3.99 um tiles, and they move
-  with the tiles when the GCell grid changes (954 with 4.2 um tiles), so
-  they are false markers of its tiling. The "about 1,140" of r15 and r17
-  were these plus the real trunk corner spacings, which `signoff`
-  reported too (record r22).
-- Timing and electrical: setup at SS (+6.3 ps), hold at every corner in
-  both modes (+6.3 ps at FF, with the margin for flat chip timing), slew
-  and capacitance met by `signoff` on r17, after the ECO stage and its
-  fixes without routing.
-- Power for the chip's budget at full rate and at idle, at TT and FF, with
-  the logic split by flip-flops, clock tree, buffers and other logic and
-  the macros marked as the placeholder model's (record r19, integration
-  notes, section Power). `signoff` judges power and IR drop over the
-  full-rate window.
-- Static IR drop by `signoff` at full rate (VDD 1.12%, VSS 1.13% on r17),
-  LVS, clocks, gate-level simulation of the final netlist and
-  equivalence.
-- Clock tree on the final layout within 350 ps and 80 ps at SS, TT and FF.
-- The clock trunk rule: the rule report on r17's final layout is clean.
-- Finer clock gating weighed and not taken, with the cases in the plan
-  (section Clock gating) and design review rows P1 to P3 and P5.
-- SIGNOFF PASS of `make signoff` from a clean checkout (b159940, and 44c373a and 288de59 with the netlist check), and of release 1.0.
-- Hand-off: views (`make views`), pin order file checked against the
-  final database (`make handoff`), integration notes.
+  Test), shown by `make scan-capture` on r17's final netlist (record r20).
+- The router checker's extra markers, false markers of its own tiling
+  (record r22).
+- Finer clock gating weighed and not taken (plan, section Clock gating;
+  design review rows P1 to P3 and P5).
 - The test command: `.ci/run` passed in 1,068 s at the landing of commit
-  5aad451, under the 20 minutes aimed at (`runs/r18_ci_time.rst`).
+  5aad451 (`runs/r18_ci_time.rst`) and in 1,280 s at the landing of
+  commit 05ec48c, the second just over the 20 minutes aimed at.
 
 ### Open
 
-- Release 1.0.1's release run: `make signoff` from an empty build folder,
-  `make handoff` and `signoff --release` have not finished (record r23).
-  A whole rebuild takes about eight hours on this machine.
+- The layout of the mended RTL (run r25). Its placement is far worse in
+  setup than release 1.0's, and the clock tree's repair had not converged
+  when this was written. Until it is routed, closed and signed off, every
+  layout, netlist and timing item of `signoff` stands in `signoff/pending`,
+  and the project's own checks of the final layout (scan shift, clock
+  tree, rule report, Vt mix, M6 use, pin order, views, power split, scan
+  capture) have not run on it. `runs/signoff.csv` still holds release
+  1.0's figures.
+- The figures of release 1.0's layout in the table above are of the RTL
+  before the mends.
+- `make equivalence` proves the RTL at the default depth equal to the
+  frozen commit, which held up to commit bf38116. The mends change the
+  block's behaviour on purpose, so it now fails.
 - Why the router's iterations pass corner spacings that its own checker
   marks beside the held trunks was not found; the last ECO step mends
-  them after routing (`flow/eco_corner.tcl`), and judges only the corner
-  spacings beside a trunk and what its own edits change. Why the checker
-  marks metal 4.0 um from its tiles' edges was not traced in its source
-  (record r22).
-- The ECO's routing goes over every net (89 min on r15). The router's
-  incremental mode counted 1.6 million violations in its first iteration
-  on the ECO's repair database (r12a); on r15's routed and fixed database
-  it kept every other net (r17: 115 after its first iteration, 0 after
-  six). Why the repair database differs was not found.
-- DRC has run on 224 of the 228 windows of r17's final layout, each with
-  no marker: `signoff`'s own draw of 46 and the draws of 27 further seeds
-  (record r21). The other four, in the top row along the north edge,
-  were never drawn in 117 draws (the draw seems to favour windows with
-  more shapes), and `signoff` cannot be asked for a window by name, so
-  they are unchecked by the deck.
+  them after routing (`flow/eco_corner.tcl`). Why the checker marks metal
+  4.0 um from its tiles' edges was not traced in its source (record r22).
+- The ECO's routing goes over every net (89 min on r15), because the
+  router's incremental mode failed on the ECO's repair database (r12a).
+  A whole rebuild therefore takes about eight hours on this machine.
+- DRC of r17 left four windows in the top row never drawn in 117 draws;
+  `signoff` cannot be asked for a window by name (record r21).
 - Class 7 (compare and branch) fuses with the fused slot writing the
   producer's destination, because a branch writes no register. This
   reading of the first fusion condition is an open question for the
   customer; the class is off after reset.
 - The gates' test enable is still `test_mode`, so the capture protocol
-  rests on the chip's test controller. A later layout takes it from
-  `scan_en`. The capture run covers the queue gate only, with traffic
-  from mission mode, not a scan load; fault coverage was not measured.
+  rests on the chip's test controller. The capture run covers the queue
+  gate only, with traffic from mission mode, not a scan load; fault
+  coverage was not measured.
 - The macro power figures rest on the kit's placeholder model and must be
   replaced when the real memories are known. Glitch power is not counted.
+- The bench does not stop either clock, so the specification's rules for
+  `pclk` stopping between transfers and a transfer waiting while `clk` is
+  stopped are not exercised by a test.
 
-`signoff/pending` is empty: no `signoff` item is open. The project's own
-scripts all pass on r17. The SDC sets no limit on clock-path slew, so the project has no
-clock slew script; `signoff`'s clock check holds the clock pins' slew.
+The SDC sets no limit on clock-path slew, so the project has no clock slew
+script; `signoff`'s clock check holds the clock pins' slew.
 
 ## Releases
 
 A release run starts from a clean checkout and an empty build folder, so
 that every flow step is built again from the committed files, never from
-a cache. A full rebuild takes about eight hours on this 15-core machine,
-most of it in detailed routing and the ECO's routing (3.8 hours through
-detailed routing in release 1.0.1's run, and about 3.4 hours for the
-ECO's steps by the times of r15 to r17, record r23), so a release run must
-start first and run with nothing heavy beside it. To build any release
-from its commit:
+a cache. A full rebuild of release 1.0 takes about eight hours on this
+15-core machine, most of it in detailed routing and the ECO's routing
+(3.8 hours through detailed routing, and about 3.4 hours for the ECO's
+steps by the times of r15 to r17, record r23), so a release run must start
+first and run with nothing heavy beside it. To build any release from its
+commit:
 
     git clone REPOSITORY mof-RELEASE && cd mof-RELEASE && git checkout COMMIT
     mkdir -p /var/cache/mof-RELEASE && ln -s /var/cache/mof-RELEASE build   # must be empty
@@ -227,34 +241,27 @@ from its commit:
 `make signoff` prints `make signoff: all passed` at the end, and
 `signoff` prints `SIGNOFF PASS`. The views are in `build/views`.
 
-### Release 1.0.1
+No release holds the mended RTL yet. Its release needs the layout of run
+r25 closed, then `make signoff` from an empty build folder, `make handoff`
+and `signoff run --release` on that commit.
 
-Release 1.0.1 is r17's layout with this hand-off: no change to the RTL,
-the constraints or the flow. Its sign-off configuration judges power
-and IR drop over the full-rate window, and `runs/signoff.csv` holds the
-power of that window. Beyond release 1.0 it contains:
+### Release 1.0.1, not released
 
-- power at full rate and at idle, at TT and FF, with the logic split by
-  kind of cell and the macros marked as the placeholder model's (`make
-  power`, record r19, integration notes section Power);
-- the scan capture protocol in the specification (section Test mode) and
-  the integration notes (section Test), with `make scan-capture` and its
-  record r20;
-- the clock gating that was weighed and not taken (plan, section Clock
-  gating; design review rows P1 to P5);
-- the pictures of r17's final layout (`make picture`);
-- the record of the router checker's extra markers (r22).
-
-Its release run has not finished. `make signoff` from a clean checkout
-of commit f717d21 with an empty build folder started at 05:27 and had
-rebuilt every step through detailed routing by 09:13 (record r23), each
-database equal byte for byte to r17's except global route's, whose log
-equals r17's apart from folder names and times. The ECO, `signoff`,
-`make handoff` and `signoff --release` of 1.0.1 have not run. Until they pass, release 1.0 is the signed-off release.
+Release 1.0.1 was to keep r17's layout, RTL, constraints and flow and
+correct the hand-off: power at full rate and at idle (`make power`, record
+r19), the scan capture protocol and its gate-level run (record r20), the
+clock gating that was weighed and not taken, the pictures of r17's final
+layout and the record of the router checker's extra markers (r22). Its
+release run from an empty build folder, from a clean checkout of commit
+f717d21, rebuilt every step through detailed routing, each database equal
+to r17's but global route's (record r23), and did not finish. The mends of
+commit 82fd844 replace it. That work is in the tree, and its figures are
+of r17's layout.
 
 ### Release 1.0
 
-Release 1.0 is commit aef2cc9, layout r17. From a clean checkout of that
+Release 1.0 is commit aef2cc9, layout r17. Its RTL has the two defects
+mended at commit 82fd844 (record r24). From a clean checkout of that
 commit, with its flow steps up to date in the project's build folder,
 `make signoff` gave SIGNOFF PASS (28 passed; not applicable: lock, frozen,
 antenna, rebuilt, levels and faults) with every project check passed in
@@ -263,7 +270,7 @@ antenna, rebuilt, levels and faults) with every project check passed in
 workload run (143.1 mW at TT) and has no committed netlist, so its
 `make signoff` synthesizes, about ten minutes more than later commits.
 It builds from its commit as above. Its layout is the one that release
-1.0.1 rebuilds from an empty build folder, because the flow's inputs
+1.0.1's run rebuilt from an empty build folder, because the flow's inputs
 differ between the two commits only in the committed netlist and the
 placement steps' thread count, each of which gives the same database byte
 for byte (`runs/r18_ci_time.rst`). Release 1.0's own commit has not been
@@ -325,7 +332,7 @@ writes the hand-off views for chip integration, checks the pin order file
 against the final database and runs the project's own checks: the scan shift simulation, the
 four-state reset simulation, the clock tree report (insertion and skew at
 SS, TT and FF), the rule report of the three added rules, the Vt mix and
-utilization, and the throughput at depths 12 and 20. It fails if any of
+utilization, and the throughput and latency at every depth from 12 to 20. It fails if any of
 them fails.
 
 | Command | What it does |
@@ -333,8 +340,8 @@ them fails.
 | `make bench` | `signoff run signoff/mof.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | those `signoff` checks |
 | `make mutant-proofs` | equivalence proofs of the four surviving mutants (about an hour, outside CI) |
-| `make equivalence` | the RTL at the default depth against the frozen commit (outside CI) |
-| `make throughput` | the workload run at `WINDOW_DEPTH` 12 and 20 |
+| `make equivalence` | the RTL at the default depth against the frozen commit (outside CI); held up to bf38116, and fails since the mends changed the behaviour |
+| `make throughput` | the workload and reach runs at every `WINDOW_DEPTH` from 12 to 20, checked for throughput and latency |
 | `make reset-xcheck` | four-state reset simulation in Icarus |
 | `make flow-place` | synthesis, floorplan and placement in `build/flow` |
 | `make netlist` | `flow/netlist` written again from a fresh synthesis |
