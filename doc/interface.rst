@@ -477,17 +477,19 @@ A micro-op finds the buffer empty when nothing older is left unread in
 the buffer at the edge that takes it. Such a micro-op, with a credit count
 of at least eight in every cycle from the one that ends with its take
 until it reaches rename, reaches the rename port in cycle 10 at the latest,
-at every window depth. It passes the pair check at edge 4. A cycle with
-fewer credits is a stall of rename and delays it further: after a stall
-that filled the window and the prefetch queue, a micro-op taken in the
-last cycle without credits finds no room to be read in the next cycle and
-reaches rename in cycle 11. Each later edge either leaves the prefetch queue empty, which ages
-the micro-op and every possible producer older than it by one, or leaves
-micro-ops in the queue, which happens only when the window was full and
-the walk took eight slots from it. The age rule of Selection therefore
-brings the micro-op to the walk, with nothing before it waiting, in cycle 8
-at the latest. A trickle of possible producers with no consumer, one a
-cycle, gives exactly 10.
+at every window depth. It passes the pair check at edge 4. Each later
+edge either leaves the prefetch queue empty, which ages the micro-op and
+every possible producer older than it by one, or leaves micro-ops in the
+queue, which happens only when the window was full and the walk took
+eight slots from it. The age rule of Selection therefore brings the
+micro-op to the walk, with nothing before it waiting, in cycle 8 at the
+latest. A trickle of possible producers with no consumer, one a cycle,
+gives exactly 10.
+
+A cycle with fewer credits is a stall of rename and delays the micro-op
+further. After a stall that filled the window and the prefetch queue, a
+micro-op taken in the last cycle without credits finds no room to be read
+in the next cycle and reaches rename in cycle 11.
 
 Decode port
 ===========
