@@ -180,10 +180,15 @@ For the chip's power budget the block is measured at two activities on
 run r17's final layout, with parasitics extracted from it, at TT and FF.
 Full rate is the fusing phase of the workload run (584.7 ns to 5,032.7 ns,
 4,000 cycles at eight micro-ops in), the window over which ``signoff``
-also judges power and IR drop. Idle is the span of the same run from
+also judges power and IR drop. Idle was the span of the same run from
 9,800 ns to 10,260 ns (414 cycles), after the block has drained. The
 clocks run, no micro-op is at the decode or rename port, and the testbench
-only writes the class enables and reads the eight counters over APB.
+only writes the class enables and reads the eight counters over APB. The
+workload run has grown since with the latency phases of the mended RTL,
+and the same quiet span now lies from 24,722.9 ns to 25,193.3 ns
+(``tests/power/quiet_probe.sv``), so ``make power`` now takes idle from
+24,730 ns to 25,190 ns (414 cycles). The figures below are r17's, over the
+earlier span.
 ``make power`` repeats the four runs (``scripts/power_activities.sh``).
 
 .. list-table:: Power of run r17 in mW (run record r19)

@@ -16,7 +16,7 @@ mkdir -p "$work"
 window() {
   case $1 in
     full_*) echo 'from_ns = "fusing_start_ns"'; echo 'to_ns = "fusing_end_ns"' ;;
-    idle_*) echo 'from_ns = 9800'; echo 'to_ns = 10260' ;;
+    idle_*) echo 'from_ns = 24730'; echo 'to_ns = 25190' ;;
   esac
   case $1 in
     *_tt) echo 'corner = "TT"' ;;
