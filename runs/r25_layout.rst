@@ -40,8 +40,12 @@ detailed routing.
      - clock tree, running when this was written
 
 Release 1.0's netlist placed with the same settings at -5.5 ps on 4
-endpoints (r10), and the flow repeats that placement byte for byte
-(record r23).
+endpoints (r10). To rule out the machine and its tools, that netlist was
+placed again here, from a clean checkout of commit 05ec48c with a build
+folder of its own (``scripts/flow_run.sh place``, the committed netlist
+restored under the same key): -5.5 ps, -13 ps of total negative slack, 4
+violating endpoints, 65,621 instances, as in r10. The difference comes
+from the netlist.
 
 Try 2's worst path ran from the prefetch queue count to the buffer's
 unissued count through the read issue's free-space sum, 1,684.6 ps
