@@ -36,8 +36,9 @@ detailed routing.
        empty", so the ages add no load to the queue count
      - 63,510
      - -370.7 ps, 5,294 endpoints
-     - -400.1 ps, 6,576 endpoints; -190.5 ps after 80 iterations
-     - clock tree, running when this was written
+     - -400.1 ps, 6,576 endpoints; -33.0 ps on 563 endpoints after 3,500
+       iterations
+     - clock tree's hold repair, running when this was written
 
 Release 1.0's netlist placed with the same settings at -5.5 ps on 4
 endpoints (r10). To rule out the machine and its tools, that netlist was

@@ -319,7 +319,7 @@ included). Records with the details are beside this file.
      - r25_layout.rst
    * - r25 try 3 (window's own queue-empty bit)
      - 7d914fb
-     - clock tree, unfinished
+     - clock tree (setup -33.0 ps after its repair), unfinished
      - -370.7
      - -625.6
      - 

@@ -34,8 +34,9 @@ The mended RTL passes the bench, coverage, mutants and the four-state
 reset simulation, and every depth from 12 to 20 meets throughput and the
 latency limit. Its layout, run r25, has not been finished: placement of
 the mended netlist came out far worse in setup than release 1.0's
-(-370.7 ps on 5,294 endpoints against -5.5 ps on 4), and its clock tree
-repair had not converged when this was written (`runs/r25_layout.rst`).
+(-370.7 ps on 5,294 endpoints against -5.5 ps on 4), and the setup
+repair after the clock tree ended at -33.0 ps on 563 endpoints, where
+release 1.0's flow went on from a met clock tree (`runs/r25_layout.rst`).
 `make signoff` has not run on the mended RTL, and `signoff/pending`
 lists every check that waits for its final database.
 
@@ -184,8 +185,8 @@ On release 1.0's layout (r17), RTL before the mends:
 ### Open
 
 - The layout of the mended RTL (run r25). Its placement is far worse in
-  setup than release 1.0's, and the clock tree's repair had not converged
-  when this was written. Until it is routed, closed and signed off, every
+  setup than release 1.0's, for a cause not yet found, and the clock
+  tree's setup repair left -33.0 ps on 563 endpoints. Until it is routed, closed and signed off, every
   layout, netlist and timing item of `signoff` stands in `signoff/pending`,
   and the project's own checks of the final layout (scan shift, clock
   tree, rule report, Vt mix, M6 use, pin order, views, power split, scan
