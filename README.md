@@ -35,8 +35,8 @@ reset simulation, and every depth from 12 to 20 meets throughput and the
 latency limit. Its layout, run r25, has not been finished: placement of
 the mended netlist came out far worse in setup than release 1.0's
 (-370.7 ps on 5,294 endpoints against -5.5 ps on 4), and the setup
-repair after the clock tree ended at -33.0 ps on 563 endpoints, where
-release 1.0's flow went on from a met clock tree (`runs/r25_layout.rst`).
+repair after the clock tree ended at -33.0 ps on 563 endpoints
+(`runs/r25_layout.rst`).
 `make signoff` has not run on the mended RTL, and `signoff/pending`
 lists every check that waits for its final database.
 
