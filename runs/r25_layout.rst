@@ -21,7 +21,7 @@ detailed routing.
      - counted from the write into the window, in cycles with the queue
        count 0
      - not kept
-     - not measured
+     - -37.5 ps, 83 endpoints (placed again afterwards, see below)
      - -139.6 ps, 978 endpoints; +0.03 ps after repair, 4,952 hold buffers
      - global route, no overflow (29 min); stopped when the rule changed
    * - 2
@@ -47,6 +47,18 @@ folder of its own (``scripts/flow_run.sh place``, the committed netlist
 restored under the same key): -5.5 ps, -13 ps of total negative slack, 4
 violating endpoints, 65,621 instances, as in r10. The difference comes
 from the netlist.
+
+Try 1's netlist, written again from its age logic in a clone of commit
+7d914fb and placed there the same way, gives -37.5 ps, -970 ps of total
+negative slack, 83 violating endpoints and 65,964 instances. So the ages
+alone cost little. What tries 2 and 3 add for counting from the pair
+check, the bit that marks an entry written straight from the pair check
+(from the late write enable and the fill offsets) and the queue-empty term
+in the aged test, is what the placement pays for. The next try keeps the
+rule of section Selection and forms it with less of the fill logic: for
+example, an entry written from the queue at an edge that leaves the queue
+empty can start at an age of 1, which needs only the write and the
+registered queue count, and the aged test can then be the age alone.
 
 Try 2's worst path ran from the prefetch queue count to the buffer's
 unissued count through the read issue's free-space sum, 1,684.6 ps
