@@ -55,10 +55,10 @@ alone cost little. What tries 2 and 3 add for counting from the pair
 check, the bit that marks an entry written straight from the pair check
 (from the late write enable and the fill offsets) and the queue-empty term
 in the aged test, is what the placement pays for. The next try keeps the
-rule of section Selection and forms it with less of the fill logic: for
-example, an entry written from the queue at an edge that leaves the queue
-empty can start at an age of 1, which needs only the write and the
-registered queue count, and the aged test can then be the age alone.
+rule of section Selection and looks for a form of it with less coupling to
+the fill logic and the select loop. Two samples per form are few, so that
+try also places the same form twice with a neutral change, to see how much
+of the spread is the placer's own.
 
 Try 2's worst path ran from the prefetch queue count to the buffer's
 unissued count through the read issue's free-space sum, 1,684.6 ps
