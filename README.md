@@ -185,8 +185,10 @@ On release 1.0's layout (r17), RTL before the mends:
 ### Open
 
 - The layout of the mended RTL (run r25). Its placement is far worse in
-  setup than release 1.0's, for a cause not yet found, and the clock
-  tree's setup repair left -33.0 ps on 563 endpoints. Until it is routed, closed and signed off, every
+  setup than release 1.0's, and the clock tree's setup repair left
+  -33.0 ps on 563 endpoints. The simplest age logic placed at -37.5 ps,
+  so the cost lies in the logic that counts the age from the pair check;
+  how it hurts the placement was not found. Until it is routed, closed and signed off, every
   layout, netlist and timing item of `signoff` stands in `signoff/pending`,
   and the project's own checks of the final layout (scan shift, clock
   tree, rule report, Vt mix, M6 use, pin order, views, power split, scan
