@@ -334,7 +334,7 @@ module mof_window #(
 
   always_comb begin
     for (int w = 0; w < D; w++) begin
-      entry_aged[w] = (age[w] == 2'd3) | ((age[w] == 2'd2) & queue_empty);
+      entry_aged[w] = age[w][1] & (age[w][0] | queue_empty);
     end
   end
 
