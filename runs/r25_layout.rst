@@ -4,9 +4,11 @@ r25: layout of the mended RTL, unfinished
 
 The mends of record r24 change the RTL, so the block is laid out again
 from synthesis with the flow of release 1.0 unchanged: same floorplan,
-placement settings, clock tree, trunk steps, routing and ECO. Three tries
-ran, one for each version of the window's age logic. None has reached
-detailed routing.
+placement settings, clock tree, trunk steps, routing and ECO. Four tries
+ran: one for each of three versions of the window's age logic, and a
+fourth with the third version's settled test written in another form of
+the same function. Tries 1 to 3 did not reach detailed routing; try 4
+passed global route and goes on through the flow.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +40,15 @@ detailed routing.
      - -370.7 ps, 5,294 endpoints
      - -400.1 ps, 6,576 endpoints; -33.0 ps on 563 endpoints after 3,500
        iterations
-     - clock tree's hold repair, running when this was written
+     - global route (run again in the next session: no convergence, see
+       below)
+   * - 4
+     - as 3, the settled test written ``age[1] & (age[0] | queue_empty)``
+       (commit 92e30a4)
+     - 63,395
+     - -27.0 ps, 18 endpoints
+     - -136.8 ps, 491 endpoints; +0.04 ps after repair, 5,399 hold buffers
+     - global route, no overflow; trunk steps running (see below)
 
 Release 1.0's netlist placed with the same settings at -5.5 ps on 4
 endpoints (r10). To rule out the machine and its tools, that netlist was
@@ -78,5 +88,100 @@ longer one column at the east edge. The cause of the change from a
 netlist only 0.8% larger was not found. Both tries passed the flow's gates,
 ``signoff --early`` and the floorplan check on their placed databases.
 
-Not done: a placement that meets setup as release 1.0's did, the clock
-tree, routing, ECO and ``make signoff`` of the mended RTL.
+Try 3's global route
+====================
+
+Try 3's global route was started again from its clock tree database in the
+next session. After its 3 min 48 s of pin access it went into the router's
+extra rip-up iterations and had not cleared the overflow after 17 of them
+(the previous session's run of the same step reached iteration 56 without
+clearing it). The congestion reports written every five iterations
+(``congestion-5.rpt`` to ``congestion-55.rpt``) held 96 to 160
+overflowing gcells, each over by 1, all at x = 35 to 45 um: the pin edge
+of the east macro column (x = 38.1 to 44.2 um), where over a macro only
+M6 crosses. The run was stopped. Try 1 had cleared its overflow in 7 extra
+iterations.
+
+Nets across the east column
+===========================
+
+A count on each placed database (``openroad`` on ``3_place.odb``) of the
+signal nets with pins on both sides of the east column, and of the
+flip-flops of each unit west of its west edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Nets across the column
+     - Buffer flip-flops west
+     - Prefetch queue west
+     - Merge west
+     - CSR (both domains) west
+   * - release 1.0's netlist, placed again (commit 05ec48c)
+     - 1,046
+     - 1,490
+     - 420
+     - 0
+     - 2
+   * - try 3
+     - 1,608
+     - 1,346
+     - 634
+     - 60
+     - 47
+   * - try 4
+     - 1,021
+     - 1,479
+     - 401
+     - 0
+     - 4
+
+In try 3 some of the output registers (``merge.ren_uop``) and the CSR
+counters lie in the bands above and below the columns, as far west as
+x = 19 um, although their ports are on the east and south edges, and more
+buffer flip-flops lie east of the column. The extra nets across the column
+are what its global route could not fit.
+
+Try 4: the same function in another form
+========================================
+
+To see how much of the difference between the tries is the placer's own,
+the settled test of ``mof_window`` was written as
+``age[w][1] & (age[w][0] | queue_empty)`` in place of
+``(age[w] == 2'd3) | ((age[w] == 2'd2) & queue_empty)``, which is the same
+function of the same registers. The two versions of ``mof_window`` were
+proved equal with yosys (``equiv_make``, ``equiv_simple -seq 2``,
+``equiv_induct``, ``equiv_status -assert``) at ``WINDOW_DEPTH`` 12, 16 and
+20: 3,535, 4,151 and 5,087 equivalence cells proven. The same proof with
+the queue-empty term dropped from the new form fails with 12, 16 and 20
+unproven cells, one for each entry's settled bit. Synthesis maps the whole
+netlist differently (63,395 cells against 63,510; 9,363 flip-flops in
+both). On commit 92e30a4, in a clean clone, ``make function-checks``
+passed: signoff design and bench (15 of 15 items), coverage, mutants (the
+same four survivors as before) and the four-state reset simulation.
+
+Placed with the same flow, try 4 gives -27.0 ps of setup slack at SS, a
+total of -182 ps, on 18 endpoints (``window.entry_live``), with 65,936
+instances. Its placement picture shows the units where r17 has them: the
+merge logic in one column at the east edge, the APB logic in the south-east
+corner, the bands above and below the west columns nearly empty. A
+placement at 6 threads in a clone and one at the flow's 14 threads in the
+project wrote the same ``3_place.odb`` (MD5 3670531499...).
+``runs/r25_try4_placed.png`` is that database drawn by
+``scripts/layout_picture.sh`` (flip-flops coloured by unit).
+
+Its clock tree step took 682 s: setup repair from -136.8 ps on 491
+endpoints to +0.04 ps, and 5,399 hold buffers. Global route took 1,180 s,
+cleared its overflow in 7 extra iterations (no overflow on any layer, M6
+at 16.8% of its resource) and its repair left -1.9 ps on 2 endpoints, with
+302 hold buffers more.
+
+So the placement of this block moves a long way with small changes to the
+netlist: two netlists of one function placed at -370.7 ps and -27.0 ps.
+Try 4's netlist is the one taken forward. The flow has no constraint that
+keeps the units in their places (no region or guide), so a later change to
+the RTL can meet the same spread again; this is listed as open.
+
+Not done when this was written: try 4's trunk steps, detailed routing, ECO
+and ``make signoff`` of the mended RTL.

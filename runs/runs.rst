@@ -319,11 +319,21 @@ included). Records with the details are beside this file.
      - r25_layout.rst
    * - r25 try 3 (window's own queue-empty bit)
      - 7d914fb
-     - clock tree (setup -33.0 ps after its repair), unfinished
+     - global route stopped: about 100 gcells over by 1 at the east macro column after 17 extra iterations (clock tree setup -33.0 ps after its repair)
      - -370.7
      - -625.6
      - 
      - 
      - 
      - 9,567
+     - r25_layout.rst
+   * - r25 try 4 (settled test as age[1] & (age[0] | queue_empty), same function)
+     - 92e30a4
+     - global route (-1.9 ps on 2 endpoints after its repair); trunk steps and detailed routing running
+     - -27.0
+     - -0.182
+     - 
+     - 0
+     - 
+     - 9,443
      - r25_layout.rst

@@ -32,11 +32,12 @@ two defects of the RTL released as 1.0 (record r24):
 
 The mended RTL passes the bench, coverage, mutants and the four-state
 reset simulation, and every depth from 12 to 20 meets throughput and the
-latency limit. Its layout, run r25, has not been finished: placement of
-the mended netlist came out far worse in setup than release 1.0's
-(-370.7 ps on 5,294 endpoints against -5.5 ps on 4), and the setup
-repair after the clock tree ended at -33.0 ps on 563 endpoints
-(`runs/r25_layout.rst`).
+latency limit. Its layout, run r25, has not been finished. The netlist of
+commit 92e30a4 places at -27.0 ps on 18 endpoints, its clock tree's repair
+meets setup, and its global route has no overflow and leaves -1.9 ps on 2
+endpoints; the trunk steps, detailed routing and the ECO had not finished
+when this was written. An earlier netlist of the same function placed at
+-370.7 ps and did not route (`runs/r25_layout.rst`).
 `make signoff` has not run on the mended RTL, and `signoff/pending`
 lists every check that waits for its final database.
 
@@ -60,8 +61,9 @@ Figures of commit 82fd844 or later, at `WINDOW_DEPTH` 16 unless stated.
 | bench runs, RTL | all pass | 11 of 11 | `make bench` |
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches | `make coverage` |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20; the four survivors are those of `tests/mutants` | `make mutants` |
-| synthesized size | the measured size | 63,510 cells, 9,363 flip-flops (release 1.0: 62,976 and 9,314) | `flow/netlist` |
-| setup slack at SS after placement | about -55 ps | -370.7 ps, 5,294 endpoints (release 1.0's r10: -5.5 ps, 4) | r25 |
+| synthesized size | the measured size | 63,395 cells, 9,363 flip-flops (release 1.0: 62,976 and 9,314) | `flow/netlist`, commit 92e30a4 |
+| setup slack at SS after placement | about -55 ps | -27.0 ps, 18 endpoints (release 1.0's r10: -5.5 ps, 4) | r25 try 4, commit 92e30a4 |
+| setup slack at SS after global route | | -1.9 ps, 2 endpoints; no overflow | r25 try 4, commit 92e30a4 |
 
 The latency figure is the worst decode-to-rename time of every micro-op
 that finds the buffer empty in the workload run's phases above, checked
@@ -154,7 +156,8 @@ On the mended RTL:
   block starts at lane 1 (bench run `reach`, `make throughput`).
 - Four-state reset simulation; the flow through placement with its gates,
   `signoff --early` and the floorplan check on the mended netlist's
-  placement (r25).
+  placement (r25), and the clock tree and global route of commit 92e30a4's
+  netlist (r25 try 4).
 
 On release 1.0's layout (r17), RTL before the mends:
 
@@ -184,11 +187,9 @@ On release 1.0's layout (r17), RTL before the mends:
 
 ### Open
 
-- The layout of the mended RTL (run r25). Its placement is far worse in
-  setup than release 1.0's, and the clock tree's setup repair left
-  -33.0 ps on 563 endpoints. The simplest age logic placed at -37.5 ps,
-  so the cost lies in the logic that counts the age from the pair check;
-  how it hurts the placement was not found. Until it is routed, closed and signed off, every
+- The layout of the mended RTL (run r25, try 4): the trunk steps,
+  detailed routing, the ECO, the final step and `make signoff` remain.
+  Until it is routed, closed and signed off, every
   layout, netlist and timing item of `signoff` stands in `signoff/pending`,
   and the project's own checks of the final layout (scan shift, clock
   tree, rule report, Vt mix, M6 use, pin order, views, power split, scan
@@ -196,6 +197,12 @@ On release 1.0's layout (r17), RTL before the mends:
   1.0's figures.
 - The figures of release 1.0's layout in the table above are of the RTL
   before the mends.
+- The placement moves a long way with small changes to the netlist: two
+  netlists of one function (the settled test written in two forms, proved
+  equal) placed at -370.7 ps and at -27.0 ps, the first with 1,608 nets
+  across the east macro column against 1,021, and its global route did
+  not converge (record r25). The flow holds no unit to a region, so a
+  later change to the RTL can meet the same spread.
 - `make equivalence` proves the RTL at the default depth equal to the
   frozen commit, which held up to commit bf38116. The mends change the
   block's behaviour on purpose, so it now fails.
