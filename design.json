@@ -30,8 +30,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=fusion", "+test=branch_class", "+test=flush", "+test=reset",
-                 "+test=apb", "+test=stall", "+test=reach", "+test=random +seed=1", "+test=random +seed=2",
-                 "+test=random +seed=3"]
+                 "+test=apb", "+test=clocks", "+test=stall", "+test=reach", "+test=random +seed=1",
+                 "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": "model/mof_model.sv",

@@ -31,6 +31,14 @@ module mof_tb;
     uop_t        uop;
   } slot_t;
 
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    logic        error;
+  } access_t;
+
   // micro-op kinds
   localparam logic [5:0] KIND_LUI = 6'd1;
   localparam logic [5:0] KIND_AUIPC = 6'd2;
@@ -350,6 +358,15 @@ module mof_tb;
   int crossed_ok[3];
   int crossed_error[3];
 
+  // clock stops, and their tally by level and by rising clk edges between setup edge and stop
+  bit clk_held = 1'b0;
+  logic clk_hold_level = 1'b0;
+  bit pclk_held = 1'b0;
+  logic pclk_hold_level = 1'b0;
+  longint clk_rises = 0;
+  int pclk_stops[2];
+  int clk_stops[2][4];
+
   // reach run, pairs counted by producer position
   int reach_from = -1;
   int reach_to = -1;
@@ -417,12 +434,17 @@ module mof_tb;
   // ---------------------------------------------------------------------------
   // clocks
 
+  // A held clock skips its toggles rather than restarting later, so that both clocks keep their edge grids.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
     clk_half_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     #(CLK_START_NS);
-    forever #(clk_half_ns) clk = ~clk;
+    forever begin
+      #(clk_half_ns);
+      if (!clk_held || clk != clk_hold_level)
+        clk = ~clk;
+    end
   end
 
   // pclk starts at an unrelated phase
@@ -430,10 +452,15 @@ module mof_tb;
     #(PCLK_START_NS);
     forever begin
       #5.0;
-      pclk = ~pclk;
-      last_pclk_edge = $realtime;
+      if (!pclk_held || pclk != pclk_hold_level) begin
+        pclk = ~pclk;
+        last_pclk_edge = $realtime;
+      end
     end
   end
+
+  always @(posedge clk)
+    clk_rises++;
 
   // ---------------------------------------------------------------------------
   // micro-op generators
@@ -3053,6 +3080,236 @@ module mof_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // clock stops
+
+    function automatic access_t access_of(bit write, logic [11:0] address, logic [31:0] wdata, logic [31:0] rdata,
+                                          bit error);
+      access_t access;
+      access.write = write;
+      access.address = address;
+      access.wdata = wdata;
+      access.rdata = rdata;
+      access.error = error;
+      return access;
+    endfunction
+
+    function automatic string level_text(bit level);
+      if (level)
+        return "high";
+      return "low";
+    endfunction
+
+    function automatic string access_text(access_t access);
+      if (access.write)
+        return $sformatf("write of %h to 0x%03h", access.wdata, access.address);
+      return $sformatf("read of 0x%03h", access.address);
+    endfunction
+
+    // Over traffic the counters move, so only the ENABLE reads have a known value here and the model
+    // checks the rest.
+    function automatic access_t traffic_access(int index);
+      logic [11:0] count = ADDRESS_COUNT0 + 12'(4 * (index % 7));
+      if (index % 3 == 0)
+        return access_of(1'b0, count, '0, '0, 1'b0);
+      if (index % 3 == 1)
+        return access_of(1'b1, count, 32'(index) * 32'h0101_0101, '0, 1'b0);
+      return access_of(1'b0, ADDRESS_ENABLE, '0, {24'd0, ENABLE_RESET}, 1'b0);
+    endfunction
+
+    function automatic void check_response(int id, access_t access, bit exact, string stop);
+      if (request_error[id] !== access.error)
+        fail($sformatf("%s %s ended with apb_pslverr %b, expected %b", access_text(access), stop,
+                       request_error[id], access.error));
+      if (exact && request_rdata[id] !== access.rdata)
+        fail($sformatf("%s %s returned %h, expected %h", access_text(access), stop, request_rdata[id],
+                       access.rdata));
+    endfunction
+
+    // pclk is held at `level` from the end of the last transfer for `periods` of its periods, and the next
+    // transfer is posted during the stop, so that its setup phase starts at the first falling edge after it.
+    task access_after_pclk_stop(access_t access, bit exact, bit level, int periods);
+      int id;
+      logic [31:0] data_before;
+      longint cycle_before;
+      real restart;
+      string stop;
+      stop = $sformatf("after pclk was held %s for %0d periods", level_text(level), periods);
+      apb_idle();
+      pclk_hold_level = level;
+      pclk_held = 1'b1;
+      #5.1;
+      data_before = dut_apb_prdata;
+      cycle_before = cycle;
+      id = apb_post(access.write, access.address, access.wdata);
+      restart = $realtime + 10.0 * periods;
+
+      // APB outputs hold while clk runs on
+      while ($realtime < restart) begin
+        if (pclk !== level || dut_apb_pready !== 1'b0 || dut_apb_pslverr !== 1'b0 || dut_apb_prdata !== data_before)
+          fail($sformatf("pclk held %s: pclk %b, apb_pready %b, apb_pslverr %b, apb_prdata %h, expected %b, 0, 0, %h",
+                         level_text(level), pclk, dut_apb_pready, dut_apb_pslverr, dut_apb_prdata, level,
+                         data_before));
+        #1.0;
+      end
+      if (cycle - cycle_before < longint'(8 * periods))
+        fail("bench: clk did not run while pclk was held");
+      pclk_held = 1'b0;
+      apb_wait(id);
+      pclk_stops[level]++;
+      check_response(id, access, exact, stop);
+    endtask
+
+    // clk is held at `level` from `offset` rising edges after the setup edge of one transfer, or from before
+    // the transfer for a negative offset, until `periods` pclk periods after that edge. The core side performs
+    // the access at the third rising edge after the setup edge, once the request has crossed its two-stage
+    // synchronizer, so a stop after fewer edges must keep apb_pready low until clk runs again, and a later
+    // stop must let the transfer end while clk is held.
+    task access_across_clk_stop(access_t access, bit exact, bit level, int offset, int periods);
+      int id;
+      int rises;
+      longint setup_rises;
+      real setup;
+      real restart;
+      string stop;
+      apb_idle();
+
+      // Setup edge clear of every clk edge, so that the rises after it are counted exactly. Either half of
+      // the grid can hold rising edges, since a held clock skips its toggles.
+      forever begin
+        @(posedge pclk);
+        if (distance_to_grid($realtime + 10.0, CLK_START_NS, clk_half_ns) > 0.02)
+          break;
+      end
+      if (offset < 0) begin
+        clk_hold_level = level;
+        clk_held = 1'b1;
+      end
+      id = apb_post(access.write, access.address, access.wdata);
+      @(posedge pclk);
+      setup = $realtime;
+      setup_rises = clk_rises;
+      if (!request_started[id] || setup - request_start_time[id] > 5.01)
+        fail("bench: a transfer across a clk stop did not start at the planned edge");
+      if (offset >= 0) begin
+        repeat (offset) @(posedge clk);
+        clk_hold_level = level;
+        clk_held = 1'b1;
+      end
+      #(clk_half_ns + 0.05);
+      rises = int'(clk_rises - setup_rises);
+      stop = $sformatf("with clk held %s from %0d rising edges after the setup edge for %0d pclk periods",
+                       level_text(level), rises, periods);
+
+      // pclk runs on
+      while ($realtime < setup + 10.0 * periods) begin
+        @(posedge pclk);
+        #1.0;
+        if (clk !== level || clk_rises != setup_rises + rises)
+          fail("bench: clk was not held");
+        if (rises < 3 && (dut_apb_pready !== 1'b0 || request_done[id]))
+          fail($sformatf("%s %s: apb_pready %b %0.1f ns after the setup edge, expected 0 until clk runs again",
+                         access_text(access), stop, dut_apb_pready, $realtime - setup));
+      end
+      if (rises >= 3 && !request_done[id])
+        fail($sformatf("%s %s: no apb_pready after the access", access_text(access), stop));
+      clk_held = 1'b0;
+      restart = $realtime;
+
+      // Three clk edges for the access, then two synchronizer edges and the ready edge on pclk, so the
+      // transfer ends within four pclk periods of the restart.
+      repeat (4) @(posedge pclk);
+      if (!request_done[id])
+        fail($sformatf("%s %s: no apb_pready within four pclk periods after clk restarted at %0.3f ns",
+                       access_text(access), stop, restart));
+      clk_stops[level][(rises < 3) ? rises : 3]++;
+      check_response(id, access, exact, stop);
+    endtask
+
+    task test_clocks();
+      access_t accesses[$];
+      int offsets[6] = '{-1, 0, 1, 2, 3, 5};
+      credit_mode = CREDIT_NOW;
+
+      // The specification names no level for a stopped clock, so we hold each clock at both levels in turn.
+      // The expected values below follow on from the reset values, in this order.
+
+      // pclk stops between transfers, decode idle
+      accesses.push_back(access_of(1'b1, ADDRESS_COUNT0 + 12'h008, 32'h1357_9BDF, 32'h0000_0000, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_COUNT0 + 12'h008, '0, 32'h1357_9BDF, 1'b0));
+      accesses.push_back(access_of(1'b1, ADDRESS_ENABLE, 32'hFFFF_FFA5, 32'h0000_007F, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_ENABLE, '0, 32'h0000_00A5, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_CONFIG, '0, config_value(), 1'b0));
+      accesses.push_back(access_of(1'b1, ADDRESS_CONFIG, 32'h0000_0001, '0, 1'b1));
+      accesses.push_back(access_of(1'b0, 12'h100, '0, '0, 1'b1));
+      accesses.push_back(access_of(1'b1, ADDRESS_COUNT0 + 12'h01C, 32'hFFFF_FFFF, 32'h0000_0000, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_COUNT0 + 12'h01C, '0, 32'hFFFF_FFFF, 1'b0));
+      accesses.push_back(access_of(1'b1, ADDRESS_COUNT0 + 12'h008, 32'h2468_ACE0, 32'h1357_9BDF, 1'b0));
+      accesses.push_back(access_of(1'b0, 12'h012, '0, '0, 1'b1));
+      accesses.push_back(access_of(1'b1, ADDRESS_ENABLE, 32'h0000_007F, 32'h0000_00A5, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_COUNT0 + 12'h008, '0, 32'h2468_ACE0, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_ENABLE, '0, 32'h0000_007F, 1'b0));
+      /* verilator unroll_disable */
+      foreach (accesses[k])
+        access_after_pclk_stop(accesses[k], 1'b1, 1'(k % 2), $urandom_range(8, 2));
+
+      // clk stops across transfers, decode idle, each stop point twice
+      accesses.delete();
+      accesses.push_back(access_of(1'b1, ADDRESS_COUNT0 + 12'h014, 32'hCAFE_0005, 32'h0000_0000, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_COUNT0 + 12'h014, '0, 32'hCAFE_0005, 1'b0));
+      accesses.push_back(access_of(1'b1, ADDRESS_ENABLE, 32'h0000_003C, 32'h0000_007F, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_ENABLE, '0, 32'h0000_003C, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_CONFIG, '0, config_value(), 1'b0));
+      accesses.push_back(access_of(1'b1, ADDRESS_CONFIG, 32'h0000_0005, '0, 1'b1));
+      accesses.push_back(access_of(1'b0, ADDRESS_COUNT0 + 12'h008, '0, 32'h2468_ACE0, 1'b0));
+      accesses.push_back(access_of(1'b1, ADDRESS_COUNT0 + 12'h008, 32'h0000_0000, 32'h2468_ACE0, 1'b0));
+      accesses.push_back(access_of(1'b0, 12'h040, '0, '0, 1'b1));
+      accesses.push_back(access_of(1'b1, 12'h003, 32'h0000_0001, '0, 1'b1));
+      accesses.push_back(access_of(1'b1, ADDRESS_ENABLE, 32'h0000_007F, 32'h0000_003C, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_COUNT0 + 12'h01C, '0, 32'hFFFF_FFFF, 1'b0));
+      accesses.push_back(access_of(1'b1, ADDRESS_COUNT0 + 12'h01C, 32'h0000_0007, 32'hFFFF_FFFF, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_COUNT0 + 12'h01C, '0, 32'h0000_0007, 1'b0));
+      accesses.push_back(access_of(1'b1, ADDRESS_COUNT0 + 12'h014, 32'h0000_0000, 32'hCAFE_0005, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_COUNT0 + 12'h014, '0, 32'h0000_0000, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_ENABLE, '0, 32'h0000_007F, 1'b0));
+      accesses.push_back(access_of(1'b1, ADDRESS_ENABLE, 32'h0000_0000, 32'h0000_007F, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_ENABLE, '0, 32'h0000_0000, 1'b0));
+      accesses.push_back(access_of(1'b1, ADDRESS_ENABLE, 32'h0000_007F, 32'h0000_0000, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_COUNT0 + 12'h008, '0, 32'h0000_0000, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_CONFIG, '0, config_value(), 1'b0));
+      accesses.push_back(access_of(1'b1, ADDRESS_COUNT0 + 12'h008, 32'h5A5A_5A5A, 32'h0000_0000, 1'b0));
+      accesses.push_back(access_of(1'b0, ADDRESS_COUNT0 + 12'h008, '0, 32'h5A5A_5A5A, 1'b0));
+      /* verilator unroll_disable */
+      foreach (accesses[k])
+        access_across_clk_stop(accesses[k], 1'b1, 1'(k % 2), offsets[(k / 2) % 6], $urandom_range(20, 15));
+
+      // both kinds of stop over fusing traffic, which the model follows through every stop
+      feed = FEED_WORKLOAD;
+      wait_cycles(100);
+      /* verilator unroll_disable */
+      for (int k = 0; k < 12; k++)
+        access_after_pclk_stop(traffic_access(k), k % 3 == 2, 1'(k % 2), $urandom_range(8, 2));
+      /* verilator unroll_disable */
+      for (int k = 0; k < 12; k++)
+        access_across_clk_stop(traffic_access(k), k % 3 == 2, 1'(k % 2), offsets[k / 2], $urandom_range(20, 15));
+      feed = FEED_NONE;
+      drain();
+      check_enable();
+      check_counters();
+      check_full_credits();
+
+      $display("clock stops: pclk held low %0d and high %0d times between transfers", pclk_stops[0], pclk_stops[1]);
+      /* verilator unroll_disable */
+      for (int level = 0; level < 2; level++) begin
+        $display("clock stops: clk held %s after 0, 1, 2 and 3 or more rising edges past the setup edge %0d, %0d, %0d and %0d times",
+                 level_text(level), clk_stops[level][0], clk_stops[level][1], clk_stops[level][2],
+                 clk_stops[level][3]);
+        for (int rises = 0; rises < 4; rises++)
+          if (clk_stops[level][rises] == 0)
+            fail($sformatf("clock stops: no clk stop held %s after %0d rising edges", level_text(level), rises));
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
     // short groups followed by decode stalls
 
     // The producer leaves alone in a decode gap, `split` fillers follow and leave in a second gap,
@@ -3410,6 +3667,7 @@ module mof_tb;
       "flush": steps.test_flush();
       "reset": steps.test_reset();
       "apb": steps.test_apb();
+      "clocks": steps.test_clocks();
       "stall": steps.test_stall();
       "random": steps.test_random(30);
       default: fail($sformatf("unknown test %s", test_name));

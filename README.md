@@ -58,7 +58,7 @@ Figures of commit 82fd844 or later, at `WINDOW_DEPTH` 16 unless stated.
 | latency, buffer empty | at most 10 cycles | 10: the worst over lone groups (7), the fusing phase at eight a cycle with the classes enabled (8), trickles of possible producers at one every 1, 2, 3, 4 and 5 cycles (10, 10, 10, 10, 7), a mixed trickle at one every 1 to 5 cycles with the classes at reset, with and without bursts (10), and the prefetch queue cases of design review row L1 (10); a take in the last cycle of a rename stall gives 11, outside the bound as the specification states | bench `workload` (`FIGURE latency_cycles`, the goal `bench_latency_cycles`) |
 | throughput and latency at depths 12 to 20 | 8,000 in and out, at most 10 cycles | 8,000 in and out and a latency of 10 at every depth from 12 to 20 | `make throughput` |
 | fusion reach, stream of design review row T1 | reach follows depth | every pair fused at depths 14, 16 and 20, 979 in 1,000 at 12 | bench `reach`, `make throughput` |
-| bench runs, RTL | all pass | 11 of 11 | `make bench` |
+| bench runs, RTL | all pass | 12 of 12 | `make bench` |
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches | `make coverage` |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20; the four survivors are those of `tests/mutants` | `make mutants` |
 | synthesized size | the measured size | 63,395 cells, 9,363 flip-flops (release 1.0: 62,976 and 9,314) | `flow/netlist`, commit 92e30a4 |
@@ -148,6 +148,12 @@ On the mended RTL:
   sweeps a core reset across the crossing, and its `workload` run checks
   the latency of every micro-op of its trickles and queue cases against
   10. Each new test fails on the RTL before the mends (record r24).
+- Stopped clocks (bench run `clocks`): `pclk` held low or high for 2 to 8
+  periods between transfers, and `clk` held low or high for 150 to 200 ns
+  from before a transfer to 5 `clk` edges after its setup edge, with and
+  without micro-op traffic; `apb_pready` stays low while `clk` is held
+  before the core's access, and every transfer ends with the response
+  that the specification gives.
 - Throughput of eight micro-ops in and eight slots out and a latency of at
   most 10 cycles at every depth from 12 to 20 (`make throughput`).
 - Fusion reach on the stream of design review T1 (six `lui` and their six
@@ -225,9 +231,10 @@ On release 1.0's layout (r17), RTL before the mends:
   coverage was not measured.
 - The macro power figures rest on the kit's placeholder model and must be
   replaced when the real memories are known. Glitch power is not counted.
-- The bench does not stop either clock, so the specification's rules for
-  `pclk` stopping between transfers and a transfer waiting while `clk` is
-  stopped are not exercised by a test.
+- The specification does not say at which level either clock may stop,
+  and its port table does not say that `clk` may stop, only the APB
+  handshake implies it. The bench's `clocks` run holds each clock at both
+  levels, and stops `clk` with micro-ops inside the block.
 
 The SDC sets no limit on clock-path slew, so the project has no clock slew
 script; `signoff`'s clock check holds the clock pins' slew.
