@@ -183,5 +183,44 @@ Try 4's netlist is the one taken forward. The flow has no constraint that
 keeps the units in their places (no region or guide), so a later change to
 the RTL can meet the same spread again; this is listed as open.
 
-Not done when this was written: try 4's trunk steps, detailed routing, ECO
-and ``make signoff`` of the mended RTL.
+Try 4 through detailed routing
+==============================
+
+The flow went on from try 4's global route in the project's build folder
+(``scripts/flow_run.sh final``), each step's time from its own line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - floorplan to detailed placement
+     - 1,018 s
+     - as above
+   * - clock tree
+     - 682 s
+     - as above
+   * - global route
+     - 1,180 s
+     - as above
+   * - trunk steps (stacks, stack routing, taps, trunks)
+     - 318, 1,001, 371 and 1,230 s
+     - 
+   * - detailed routing
+     - 4,382 s
+     - 37,575, 9,714, 9,514, 370, 33, 9, 9 and 0 violations in eight
+       iterations; no antenna violation; 11,804 um2 of cells, 57% of the
+       core
+   * - ECO repair
+     - 1,313 s
+     - from -61.6 ps of setup slack (-8,030 ps in total) and +4.2 ps of
+       hold, read with the routed parasitics, to +0.2 ps and no violating
+       endpoint; 218 cells resized, 9 buffers for slew and 350 hold
+       buffers; 1,333 nets to route again
+
+Release 1.0's routed database read -33.7 ps and -1,232 ps at the same
+point (record r12).
+
+Not done when this was written: the ECO's routing and later steps, and
+``make signoff`` of the mended RTL.

@@ -329,7 +329,7 @@ included). Records with the details are beside this file.
      - r25_layout.rst
    * - r25 try 4 (settled test as age[1] & (age[0] | queue_empty), same function)
      - 92e30a4
-     - global route (-1.9 ps on 2 endpoints after its repair); trunk steps and detailed routing running
+     - ECO repair (+0.2 ps after it, from -61.6 ps after detailed routing with 0 violations); the ECO's routing running
      - -27.0
      - -0.182
      - 

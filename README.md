@@ -34,8 +34,10 @@ The mended RTL passes the bench, coverage, mutants and the four-state
 reset simulation, and every depth from 12 to 20 meets throughput and the
 latency limit. Its layout, run r25, has not been finished. The netlist of
 commit 92e30a4 places at -27.0 ps on 18 endpoints, its clock tree's repair
-meets setup, and its global route has no overflow and leaves -1.9 ps on 2
-endpoints; the trunk steps, detailed routing and the ECO had not finished
+meets setup, its global route has no overflow and leaves -1.9 ps on 2
+endpoints, detailed routing ends with no violation, and the ECO's repair
+takes setup from -61.6 ps to +0.2 ps with hold met. The ECO's routing, its
+later steps, the final step and `make signoff` had not run to their end
 when this was written. An earlier netlist of the same function placed at
 -370.7 ps and did not route (`runs/r25_layout.rst`).
 `make signoff` has not run on the mended RTL, and `signoff/pending`
@@ -64,6 +66,8 @@ Figures of commit 82fd844 or later, at `WINDOW_DEPTH` 16 unless stated.
 | synthesized size | the measured size | 63,395 cells, 9,363 flip-flops (release 1.0: 62,976 and 9,314) | `flow/netlist`, commit 92e30a4 |
 | setup slack at SS after placement | about -55 ps | -27.0 ps, 18 endpoints (release 1.0's r10: -5.5 ps, 4) | r25 try 4, commit 92e30a4 |
 | setup slack at SS after global route | | -1.9 ps, 2 endpoints; no overflow | r25 try 4, commit 92e30a4 |
+| detailed routing | no violation | 0 violations after eight iterations | r25 try 4, commit 92e30a4 |
+| setup slack at SS after the ECO's repair | | +0.2 ps (-61.6 ps before it), routed parasitics of the old wiring | r25 try 4, commit 92e30a4 |
 
 The latency figure is the worst decode-to-rename time of every micro-op
 that finds the buffer empty in the workload run's phases above, checked
@@ -193,8 +197,9 @@ On release 1.0's layout (r17), RTL before the mends:
 
 ### Open
 
-- The layout of the mended RTL (run r25, try 4): the trunk steps,
-  detailed routing, the ECO, the final step and `make signoff` remain.
+- The layout of the mended RTL (run r25, try 4): the ECO's routing, its
+  later steps, the final step and `make signoff` remain, then a release
+  from an empty build folder.
   Until it is routed, closed and signed off, every
   layout, netlist and timing item of `signoff` stands in `signoff/pending`,
   and the project's own checks of the final layout (scan shift, clock
