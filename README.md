@@ -266,7 +266,11 @@ commit:
 
 No release holds the mended RTL yet. Its release needs the layout of run
 r25 closed, then `make signoff` from an empty build folder, `make handoff`
-and `signoff run --release` on that commit.
+and `signoff run --release` on that commit. The steps of r25's try 4 took
+3.2 hours up to the end of the ECO's repair (record r25); with the ECO's
+later steps and the final step at r15 to r17's times (about 2.8 hours),
+`make signoff`'s checks, the hand-off and the release run, a release of the
+mended RTL comes to about 7.3 hours.
 
 ### Release 1.0.1, not released
 
