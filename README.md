@@ -123,8 +123,9 @@ told apart. The routed picture of all of M2 to M7 is
 The block is larger than first estimated, and its size target is now the
 measured size. At `WINDOW_DEPTH` 16 the frozen RTL synthesized to 62,976
 cells with the sixteen macros, of which 9,314 were flip-flops and 7,208
-buffers that placement replaces. The mended RTL adds 534 cells and 49
-flip-flops, the ages of the window entries and their two control bits. Most of the difference lies in the
+buffers that placement replaces. The mended RTL (commit 92e30a4) adds 419
+cells and 49 flip-flops, the ages of the window entries and their two
+control bits. Most of the difference lies in the
 prefetch queue and the window, because ASAP7 has no flip-flop with an
 enable and every stored bit there carries its own hold multiplexer, and in
 the multiplexers in front of the crossbar. The implementation plan gives
