@@ -219,8 +219,26 @@ The flow went on from try 4's global route in the project's build folder
        endpoint; 218 cells resized, 9 buffers for slew and 350 hold
        buffers; 1,333 nets to route again
 
+   * - ECO routing
+     - 4,122 s
+     - 37,976, 9,799, 8,862, 464, 50, 1, 1 and 0 violations in eight
+       iterations; no antenna violation
+   * - ECO fixes without routing
+     - 213 s
+     - read with the new wiring: -94.8 ps of setup (-4,093 ps in total),
+       +9.1 ps of hold, and 8 pins over the 320 ps slew limit, the worst
+       386.8 ps at ``place17774/A`` and ``_073418_/B2``, both driven by
+       ``wire25379`` (``HB1xp67``); after 481 threshold-voltage swaps
+       (6 taken back for hold): +5.3 ps of setup, +6.1 ps of hold, no
+       negative slack. Four drivers of the slew pins were swapped faster;
+       19 pins within 15 ps of the limit have drivers with no faster
+       flavour. The step does not read slew again after its swaps.
+
 Release 1.0's routed database read -33.7 ps and -1,232 ps at the same
 point (record r12).
 
-Not done when this was written: the ECO's routing and later steps, and
-``make signoff`` of the mended RTL.
+Not done when this was written: the ECO's last steps (clean-up of the
+nets beside the trunks, their routing, the corner patches), the final step
+and ``make signoff`` of the mended RTL. Whether the slew of the eight pins
+above is within the limit after the swaps is for ``signoff``'s electrical
+check on the final database.

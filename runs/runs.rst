@@ -329,7 +329,7 @@ included). Records with the details are beside this file.
      - r25_layout.rst
    * - r25 try 4 (settled test as age[1] & (age[0] | queue_empty), same function)
      - 92e30a4
-     - ECO repair (+0.2 ps after it, from -61.6 ps after detailed routing with 0 violations); the ECO's routing running
+     - ECO fixes without routing (+5.3 ps setup, +6.1 ps hold; ECO routing with 0 violations; 8 pins over the slew limit before the swaps, not read after); the ECO's last steps, final and sign-off not run
      - -27.0
      - -0.182
      - 

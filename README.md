@@ -36,9 +36,11 @@ latency limit. Its layout, run r25, has not been finished. The netlist of
 commit 92e30a4 places at -27.0 ps on 18 endpoints, its clock tree's repair
 meets setup, its global route has no overflow and leaves -1.9 ps on 2
 endpoints, detailed routing ends with no violation, and the ECO's repair
-takes setup from -61.6 ps to +0.2 ps with hold met. The ECO's routing, its
-later steps, the final step and `make signoff` had not run to their end
-when this was written. An earlier netlist of the same function placed at
+takes setup from -61.6 ps to +0.2 ps with hold met. The ECO's routing ends
+with no violation, and its threshold-voltage swaps leave +5.3 ps of setup
+and +6.1 ps of hold at SS with the new wiring. The ECO's last steps, the
+final step and `make signoff` had not run to their end when this was
+written. An earlier netlist of the same function placed at
 -370.7 ps and did not route (`runs/r25_layout.rst`).
 `make signoff` has not run on the mended RTL, and `signoff/pending`
 lists every check that waits for its final database.
@@ -68,6 +70,7 @@ Figures of commit 82fd844 or later, at `WINDOW_DEPTH` 16 unless stated.
 | setup slack at SS after global route | | -1.9 ps, 2 endpoints; no overflow | r25 try 4, commit 92e30a4 |
 | detailed routing | no violation | 0 violations after eight iterations | r25 try 4, commit 92e30a4 |
 | setup slack at SS after the ECO's repair | | +0.2 ps (-61.6 ps before it), routed parasitics of the old wiring | r25 try 4, commit 92e30a4 |
+| setup and hold at SS after the ECO's routing and swaps | | +5.3 ps and +6.1 ps; 8 pins were over the 320 ps slew limit before the swaps (worst 386.8 ps), not read after them | r25 try 4, commit 92e30a4 |
 
 The latency figure is the worst decode-to-rename time of every micro-op
 that finds the buffer empty in the workload run's phases above, checked
@@ -198,9 +201,12 @@ On release 1.0's layout (r17), RTL before the mends:
 
 ### Open
 
-- The layout of the mended RTL (run r25, try 4): the ECO's routing, its
-  later steps, the final step and `make signoff` remain, then a release
-  from an empty build folder.
+- The layout of the mended RTL (run r25, try 4): the ECO's last steps,
+  the final step and `make signoff` remain, then a release from an empty
+  build folder. After the ECO's routing 8 pins were over the 320 ps slew
+  limit (worst 386.8 ps, a hold buffer `HB1xp67` driving a long wire);
+  the swaps took four of their drivers faster, and whether that is enough
+  is not known until `signoff` reads the final database.
   Until it is routed, closed and signed off, every
   layout, netlist and timing item of `signoff` stands in `signoff/pending`,
   and the project's own checks of the final layout (scan shift, clock
