@@ -233,12 +233,17 @@ The flow went on from try 4's global route in the project's build folder
        negative slack. Four drivers of the slew pins were swapped faster;
        19 pins within 15 ps of the limit have drivers with no faster
        flavour. The step does not read slew again after its swaps.
+   * - ECO clean-up beside the trunks
+     - 574 s
+     - the router's checker on the whole die marked corner spacings
+       between a trunk and 14 nets (M2 to M4); their wiring taken up for
+       the next step
 
 Release 1.0's routed database read -33.7 ps and -1,232 ps at the same
 point (record r12).
 
-Not done when this was written: the ECO's last steps (clean-up of the
-nets beside the trunks, their routing, the corner patches), the final step
+Not done when this was written: the ECO's last steps (routing the 14
+nets beside the trunks again, the corner patches), the final step
 and ``make signoff`` of the mended RTL. Whether the slew of the eight pins
 above is within the limit after the swaps is for ``signoff``'s electrical
 check on the final database.
