@@ -10,6 +10,17 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 erase_non_stage_variables route
 set ::env(HOLD_SLACK_MARGIN) $hold_margin
 load_design 5_2_route.odb 5_1_grt.sdc
+# The flow's own steps set the cells that may not be used, and load_design
+# does not: without this line r25's repair put a wire buffer HB1xp67,
+# of a drive strength that the list leaves out, on a long net, whose slew
+# read 386.8 ps against the 320 ps limit once the nets were routed again
+# (runs/r25_layout.rst).
+set_dont_use $::env(DONT_USE_CELLS)
+# Every net is routed again after the repair (below), and r25's routing
+# raised slews past the limit that the repair had met; the repair keeps
+# 5% of the slew limit (16 ps) in hand, as the threshold-voltage swaps
+# that follow the routing keep 15 ps (flow/eco_fix.tcl).
+set ::env(SLEW_MARGIN) 5
 source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] trunks.tcl]
 
