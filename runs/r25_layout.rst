@@ -247,3 +247,22 @@ nets beside the trunks again, the corner patches), the final step
 and ``make signoff`` of the mended RTL. Whether the slew of the eight pins
 above is within the limit after the swaps is for ``signoff``'s electrical
 check on the final database.
+
+Try 5: a rebuild from an empty build folder
+===========================================
+
+The build cache of try 4 was lost with its machine before the ECO's last
+steps had run. Try 5 is ``make signoff`` started on 2026-12-29 at
+08:25 UTC from an empty build folder on a new machine of the same kind,
+at commit 1849af4, whose netlist and flow inputs up to detailed routing
+are try 4's.
+
+Try 4's repair on the routed block ran without the flow's list of cells
+not to use: ``load_design`` does not set it, and every stock step sets it
+itself. So the repair put ``wire25379``, an ``HB1xp67`` (a drive strength
+that the list leaves out), on a long net, the driver of the worst slew
+after the ECO's routing. Commit 331c5cf sets the list in
+``flow/eco.tcl`` and gives the repair a slew margin of 5% (16 ps), for
+the ECO's routing of every net that follows it. It landed before try 5
+reached its ECO steps, whose keys hold that file; the steps before them
+have try 4's keys.

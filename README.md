@@ -39,8 +39,11 @@ endpoints, detailed routing ends with no violation, and the ECO's repair
 takes setup from -61.6 ps to +0.2 ps with hold met. The ECO's routing ends
 with no violation, and its threshold-voltage swaps leave +5.3 ps of setup
 and +6.1 ps of hold at SS with the new wiring. The ECO's last steps, the
-final step and `make signoff` had not run to their end when this was
-written. An earlier netlist of the same function placed at
+final step and `make signoff` had not run to their end when try 4's build
+cache was lost with its machine. Try 5 is `make signoff` from an empty
+build folder on a new machine, started on 2026-12-29, with the ECO's
+repair given the flow's list of cells not to use (commit 331c5cf; try 4's
+repair had put an `HB1xp67` wire buffer behind the worst slew). An earlier netlist of the same function placed at
 -370.7 ps and did not route (`runs/r25_layout.rst`).
 `make signoff` has not run on the mended RTL, and `signoff/pending`
 lists every check that waits for its final database.
@@ -201,12 +204,12 @@ On release 1.0's layout (r17), RTL before the mends:
 
 ### Open
 
-- The layout of the mended RTL (run r25, try 4): the ECO's last steps,
-  the final step and `make signoff` remain, then a release from an empty
-  build folder. After the ECO's routing 8 pins were over the 320 ps slew
-  limit (worst 386.8 ps, a hold buffer `HB1xp67` driving a long wire);
-  the swaps took four of their drivers faster, and whether that is enough
-  is not known until `signoff` reads the final database.
+- The layout of the mended RTL (run r25): try 5, `make signoff` from an
+  empty build folder, has to finish, then the hand-off and the release
+  run. In try 4, after the ECO's routing, 8 pins were over the 320 ps slew
+  limit (worst 386.8 ps, behind an `HB1xp67` wire buffer that the ECO's
+  repair took because it ran without the flow's list of cells not to use;
+  mended for try 5 at commit 331c5cf).
   Until it is routed, closed and signed off, every
   layout, netlist and timing item of `signoff` stands in `signoff/pending`,
   and the project's own checks of the final layout (scan shift, clock
