@@ -32,7 +32,7 @@ reset-xcheck:
 power:
 	scripts/power_activities.sh
 
-# RTL at the default depth against the frozen commit, outside CI
+# RTL at the default depth against the mended RTL of commit 92e30a4, outside CI
 equivalence:
 	tests/equivalence/run.sh
 

@@ -1,11 +1,17 @@
 #!/bin/bash
-# Sequential equivalence of the RTL at the default WINDOW_DEPTH against the frozen RTL
+# Sequential equivalence of the RTL at the default WINDOW_DEPTH against a reference commit
 #
 # Usage: tests/equivalence/run.sh [RTL_DIR]
-# RTL_DIR defaults to rtl/. FROZEN names the frozen commit (default 9679dfb), EQUIVALENCE_SECONDS
-# limits the proof (default 1800).
+# RTL_DIR defaults to rtl/. FROZEN names the reference commit, EQUIVALENCE_SECONDS limits the proof
+# (default 1800). The reference was the frozen RTL, 9679dfb, until the two mends of 82fd844 changed
+# the block's behaviour on purpose; it is now 92e30a4, the mended RTL that run r25 lays out. (The
+# variable keeps its name.)
 #
-# The check was seen to fail on a copy of rtl/ in build/equivalence_bad whose refill limit was forced
+# Against 92e30a4 the check was seen to fail on a copy of rtl/ whose mof_csr.sv drives
+# apb_pslverr with error | ready: "EQUIVALENCE FAIL: not equivalent" in 6 s. (A copy with
+# error & ready passed: ABC proved it equal, so the error output is never high without ready.)
+#
+# Against 9679dfb the check was seen to fail on a copy of rtl/ in build/equivalence_bad whose refill limit was forced
 # to the whole window at every depth (REFILL_LIMIT = WINDOW_DEPTH in mof.sv, mof_prefetch.sv and
 # mof_window.sv). ABC found no proof and no counterexample, and overran its own limit after its
 # retiming stage: "EQUIVALENCE FAIL: yosys-abc stopped with status 124 (124 is the hard limit of
@@ -15,7 +21,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 rtl_dir=${1:-rtl}
-frozen=${FROZEN:-9679dfb}
+frozen=${FROZEN:-92e30a4}
 limit=${EQUIVALENCE_SECONDS:-1800}
 work=build/equivalence
 rm -rf "$work"

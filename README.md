@@ -171,6 +171,9 @@ On the mended RTL:
   loads at eight a cycle): every pair fuses at depths 14, 16 and 20, and
   979 in 1,000 at 12, where one pair in twelve is lost when the first
   block starts at lane 1 (bench run `reach`, `make throughput`).
+- `make equivalence`: the RTL at the default depth proved equal to the
+  mended RTL of commit 92e30a4, its reference since the mends (ABC, 34 s;
+  a copy that drives `apb_pslverr` with `error | ready` fails it).
 - Four-state reset simulation; the flow through placement with its gates,
   `signoff --early` and the floorplan check on the mended netlist's
   placement (r25), and the clock tree and global route of commit 92e30a4's
@@ -224,9 +227,6 @@ On release 1.0's layout (r17), RTL before the mends:
   across the east macro column against 1,021, and its global route did
   not converge (record r25). The flow holds no unit to a region, so a
   later change to the RTL can meet the same spread.
-- `make equivalence` proves the RTL at the default depth equal to the
-  frozen commit, which held up to commit bf38116. The mends change the
-  block's behaviour on purpose, so it now fails.
 - Why the router's iterations pass corner spacings that its own checker
   marks beside the held trunks was not found; the last ECO step mends
   them after routing (`flow/eco_corner.tcl`). Why the checker marks metal
@@ -377,7 +377,7 @@ them fails.
 | `make bench` | `signoff run signoff/mof.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | those `signoff` checks |
 | `make mutant-proofs` | equivalence proofs of the four surviving mutants (about an hour, outside CI) |
-| `make equivalence` | the RTL at the default depth against the frozen commit (outside CI); held up to bf38116, and fails since the mends changed the behaviour |
+| `make equivalence` | the RTL at the default depth against the mended RTL of commit 92e30a4 (outside CI); until the mends the reference was the frozen commit 9679dfb |
 | `make throughput` | the workload and reach runs at every `WINDOW_DEPTH` from 12 to 20, checked for throughput and latency |
 | `make reset-xcheck` | four-state reset simulation in Icarus |
 | `make flow-place` | synthesis, floorplan and placement in `build/flow` |
