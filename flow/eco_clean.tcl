@@ -1,5 +1,7 @@
 # Last routing fix on the ECO's database: the nets beside a clock trunk that
-# the router's checker marks are routed again around the held trunks.
+# the router's checker marks, and the nets that a slew repair on the ECO
+# routing's parasitics changes (below), are routed again around the held
+# trunks.
 #
 # r15's ECO routing ended at 0 violations, but the router's checker on the
 # final layout marked 14 corner-to-corner spacings, each between a held
@@ -126,19 +128,118 @@ foreach entry $found {
 }
 puts "eco clean: the checker marked [llength $markers] places, [llength $found] between a trunk and another net; [dict size $dirty] nets to route again"
 
-if {[dict size $dirty]} {
-  global_route -start_incremental
-  foreach name [dict keys $dirty] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco clean: no net $name"
+# Slew. The ECO's repair reads the parasitics of the routing before it, and
+# every net is then routed again: r25 try 4 had 8 pins over the cells'
+# 320 ps limit after that routing (worst 386.8 ps), and the threshold-voltage
+# swaps (flow/eco_fix.tcl) help only where a driver has a faster flavour.
+# The repair runs again here on the parasitics of the ECO's routing (the
+# swaps changed no wire), with 5% of the limit (16 ps) in hand for the
+# routing of the nets it changes; only new and resized cells move, and each
+# net whose pins changed or moved is routed again with the nets above.
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_2_eco_fix.spef]
+}
+set ::clock_tree_built 1
+read_sdc $::env(MOF_FLOW_SDC)
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+\S+\s+(\S+)} $line -> pin_name slew]} {
+      error "eco clean: cannot read the slew report line: $line"
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    lappend pins "$pin_name $slew"
+  }
+  return $pins
+}
+set slew_before [slew_violators]
+puts "eco clean: [llength $slew_before] pins over the slew limit on the ECO routing's parasitics: $slew_before"
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict set connections [$net getName] [lsort $pins]
+}
+
+global_route -start_incremental
+source [file join [file dirname [info script]] padding.tcl]
+repair_design -slew_margin 5 -verbose
+set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+set repaired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set pins {}
+  set changed 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    set old {}
+    if {[dict exists $cells_before [$inst getName]]} {
+      set old [dict get $cells_before [$inst getName]]
+    }
+    if {$old ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      set changed 1
     }
   }
-  global_route -end_incremental
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins]} {
+    set changed 1
+  }
+  if {!$changed} continue
+  if {[dict exists $trunk_names $name]} {
+    error "eco clean: the slew repair changed clock trunk $name"
+  }
+  dict set dirty $name 1
+  incr repaired
+}
+puts "eco clean: the slew repair added $added cells and changed $repaired nets; [dict size $dirty] nets to route again in all"
+puts "eco clean: after the slew repair (changed nets without wiring):"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {[sta::worst_slack -min] < 0} {
+  error "eco clean: the slew repair broke hold"
+}
 
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco clean: no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+if {[dict size $dirty]} {
   # Access points for every pin, found while every net is a plain net, as
   # the ECO's repair finds them for its routing. On r16's tries in one
   # session with the routing: left to the router with the trunks held, it
@@ -158,7 +259,7 @@ if {[dict size $dirty]} {
 
 # The nets to route again, one a line, for the routing session
 set stream [open $::env(RESULTS_DIR)/5_2_eco_clean_nets.txt w]
-puts $stream "# nets to route again beside the trunks ([dict size $dirty]), written by flow/eco_clean.tcl"
+puts $stream "# nets to route again, beside the trunks or changed by the slew repair ([dict size $dirty]), written by flow/eco_clean.tcl"
 foreach name [lsort [dict keys $dirty]] {
   puts $stream $name
 }
