@@ -266,3 +266,19 @@ after the ECO's routing. Commit 331c5cf sets the list in
 the ECO's routing of every net that follows it. It landed before try 5
 reached its ECO steps, whose keys hold that file; the steps before them
 have try 4's keys.
+
+The repair on the routed block reads the extracted parasitics of the
+routing before it, but the nets that it changes it times with no wire at
+all (OpenROAD warns ``EST-0027``: no estimated parasitics, wire load
+models, of which ASAP7 has none). Try 5's repair found 12 nets over the
+slew limit less its 5% margin (79 pins over 320 ps), inserted 11 buffers
+and resized 2 cells; it took setup from -61.6 ps to +0.04 ps and added 353
+hold buffers, 1,345 nets to route again (586 s). Every net is then routed
+again, so what the repair met is read afresh only after that routing.
+
+Commit 9e3d14c adds a second slew repair to the clean-up step, on the
+parasitics of the ECO's routing, whose changed nets are routed with the
+nets beside the trunks in the clean-up's incremental routing. Tried on try
+5's detailed-routing database, it found the same 12 nets, inserted 11
+buffers and changed 29 nets, and left hold as it was. It landed before try
+5 reached the clean-up step.
