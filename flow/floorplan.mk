@@ -1,8 +1,11 @@
 # floorplan
 
-export CORE_UTILIZATION = 48
-export CORE_ASPECT_RATIO = 1.6
-export CORE_MARGIN = 2
+# The outline is the one that 48% starting utilization and an aspect of 1.6
+# gave the RTL at freeze, held fixed so that the block keeps its place and
+# pins in the core's floorplan. The rows snap to 2108 sites by 674 rows from
+# (2.052, 2.160).
+export DIE_AREA = 0 0 117.901 186.242
+export CORE_AREA = 2 2 115.901 184.242
 
 export FOOTPRINT_TCL = $(MOF_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(MOF_ROOT)/flow/scan_swap.tcl

@@ -16,14 +16,14 @@ for file in "$odb" "$synth"; do
 done
 
 settings=$(make -s -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$(pwd)/flow/config.mk" \
-  print-CORE_UTILIZATION print-CORE_ASPECT_RATIO print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
+  print-DIE_AREA print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
   print-MIN_CLK_ROUTING_LAYER print-MACRO_ROWS_HALO_X print-MACRO_ROWS_HALO_Y)
 setting() {
   sed -n "s/^$1: //p" <<< "$settings"
 }
 
 CHECK_ODB=$odb CHECK_SYNTH_ODB=$synth \
-  CHECK_UTILIZATION=$(setting CORE_UTILIZATION) CHECK_ASPECT=$(setting CORE_ASPECT_RATIO) \
+  CHECK_DIE="$(setting DIE_AREA)" \
   CHECK_MIN_LAYER=$(setting MIN_ROUTING_LAYER) CHECK_MAX_LAYER=$(setting MAX_ROUTING_LAYER) \
   CHECK_CLOCK_LAYER=$(setting MIN_CLK_ROUTING_LAYER) \
   CHECK_HALO_X=$(setting MACRO_ROWS_HALO_X) CHECK_HALO_Y=$(setting MACRO_ROWS_HALO_Y) \

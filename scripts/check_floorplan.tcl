@@ -16,11 +16,8 @@ proc microns {value} {
 }
 
 # settings of the flow
-if {$::env(CHECK_UTILIZATION) != 48} {
-  fail "starting utilization is set to $::env(CHECK_UTILIZATION)%, not 48%"
-}
-if {$::env(CHECK_ASPECT) != 1.6} {
-  fail "aspect ratio is set to $::env(CHECK_ASPECT), not 1.6"
+if {$::env(CHECK_DIE) ne "0 0 117.901 186.242"} {
+  fail "die is set to $::env(CHECK_DIE), not the outline of 48% at freeze (0 0 117.901 186.242)"
 }
 if {$::env(CHECK_MIN_LAYER) ne "M2" || $::env(CHECK_MAX_LAYER) ne "M7"} {
   fail "signals route on $::env(CHECK_MIN_LAYER) to $::env(CHECK_MAX_LAYER), not M2 to M7"
