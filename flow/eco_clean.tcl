@@ -150,10 +150,10 @@ proc slew_violators {} {
   set pins {}
   foreach line [split $report "\n"] {
     if {![string match *VIOLATED* $line]} continue
-    if {![regexp {^\s*(\S+)\s+\S+\s+(\S+)} $line -> pin_name slew]} {
+    if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)} $line -> pin_name limit slew]} {
       error "eco clean: cannot read the slew report line: $line"
     }
-    lappend pins "$pin_name $slew"
+    lappend pins [list $pin_name $slew $limit]
   }
   return $pins
 }
@@ -175,6 +175,64 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 source [file join [file dirname [info script]] padding.tcl]
+
+# Far loads of long nets. The repair below sees no wire on a net (EST-0027),
+# so it cannot mend a pin that is slow because of its net's wire: try 5 of
+# r25 kept 47 pins over the limit after it, all on three nets of 32 to 119
+# loads, the worst at 371 ps on a BUFx10's net whose driver switched in
+# 33 ps. On each net with a pin over the limit, the loads over 80% of the
+# limit go to new buffers, in groups of at most 12 along the longer side of
+# their box, each buffer at its group's centre.
+set split_nets [dict create]
+foreach violator $slew_before {
+  lassign $violator pin_name slew limit
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  dict set split_nets [get_full_name $net] $limit
+}
+set split_buffers 0
+foreach net_name [lsort [dict keys $split_nets]] {
+  if {[dict exists $trunk_names $net_name]} {
+    error "eco clean: clock trunk $net_name is over the slew limit"
+  }
+  set threshold [expr {0.8 * [dict get $split_nets $net_name]}]
+  set far {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] <= $threshold} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "eco clean: no position for [get_full_name $pin]"
+    }
+    lappend far [list $pin $x $y]
+  }
+  set xs [lmap load $far {lindex $load 1}]
+  set ys [lmap load $far {lindex $load 2}]
+  set axis 2
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]} {
+    set axis 1
+  }
+  set far [lsort -integer -index $axis $far]
+  set groups [expr {([llength $far] + 11) / 12}]
+  set size [expr {([llength $far] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $far]} {incr first $size} {
+    set group [lrange $far $first [expr {$first + $size - 1}]]
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      set x [expr {$x + [lindex $load 1]}]
+      set y [expr {$y + [lindex $load 2]}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]]
+    incr split_buffers
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [lmap load $group {lindex $load 0}] \
+      -location $location -buffer_name slew_split_$split_buffers -net_name slew_split_net_$split_buffers
+    puts "eco clean: $net_name: [llength $group] loads to slew_split_$split_buffers at $location"
+  }
+}
+puts "eco clean: $split_buffers buffers on [dict size $split_nets] nets for their far loads"
+
 repair_design -slew_margin 5 -verbose
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
 set locked {}
