@@ -359,11 +359,17 @@ Outline
 
 The core is a rectangle 1.6 times as tall as wide, sized from the measured
 cell area after synthesis at 48% starting utilization, with the sixteen
-macros (6.08 um by 16.8 um each, 1,634 um2 in all) counted in. The flow
-computes the outline from the synthesized area. With the 9,648 um2 of the
-frozen RTL's synthesis (macros included) the core is 113.832 um wide and
-181.980 um tall. With the 2 um margin the die is 117.901 um by
-186.242 um, 21,958.1 um2.
+macros (6.08 um by 16.8 um each, 1,634 um2 in all) counted in. With the
+9,648 um2 of the frozen RTL's synthesis (macros included) the core is
+113.832 um wide and 181.980 um tall. With the 2 um margin the die is
+117.901 um by 186.242 um, 21,958.1 um2.
+
+That outline is fixed from then on, so that the block keeps its place and
+its pins in the core's floorplan. The flow sets the die and core boxes
+instead of the utilization. The mended RTL synthesizes to 10,002 um2 (as
+the floorplan step counts it), which is 48.3% of the same core. Sized from
+its own area, its die grew to 118.121 um by 186.594 um (run r25, try 5)
+and pins of the west edge moved.
 
 Macros
 ------

@@ -282,3 +282,65 @@ nets beside the trunks in the clean-up's incremental routing. Tried on try
 5's detailed-routing database, it found the same 12 nets, inserted 11
 buffers and changed 29 nets, and left hold as it was. It landed before try
 5 reached the clean-up step.
+
+Try 5 ran to its end: the flow took 2 h 54 min (global placement 341 s,
+clock tree 429 s, global route 570 s, the trunk steps 1,354 s, detailed
+routing 1,971 s, the ECO's repair 586 s and its routing 2,658 s, the
+clean-up and its routing 1,473 s), and ``make signoff``'s checks 28 min
+more. Setup is +5.3 ps at SS and hold +6.1 ps at FF, DRC, LVS, IR drop,
+routing, clocks and the gate-level runs pass, and every check that waits
+in ``signoff/pending`` for this database reported that nothing under its
+row fails. Three things fail:
+
+.. code-block:: text
+
+   fail slew/func/FF: 15 pins over; worst _076452_/C1 0.3712 ns (at most 0.32), _076349_/C1 0.3701 ns (at most 0.32)
+   fail die_area_um2: 22041 (at most 21958)
+   pin order: FAIL handoff/mof_pin_order.csv differs from build/flow/results/asap7/mof/eco/6_final.odb
+
+Slew. The clean-up's second repair found 3 of the 47 pins over the limit
+on the ECO routing's parasitics, since it timed every net with no wire
+(``EST-0027`` again), and inserted 2 buffers. Read on those parasitics,
+all 47 pins lie on three nets, and their drivers switch fast, so the slew
+comes from the wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Loads
+     - Driver slew
+     - Worst load slew
+   * - ``net13272``
+     - ``BUFx10``
+     - 32, over 24 um by 37 um
+     - 33.2 ps
+     - 371.2 ps
+   * - ``net12301``
+     - ``BUFx10``
+     - 55, over 17 um by 20 um
+     - 87.5 ps
+     - 334.1 ps
+   * - ``net19561``
+     - ``BUFx24``
+     - 119 scan enables, over 5 um by 24 um
+     - 79.6 ps
+     - 333.0 ps
+
+Sizing the first driver up to ``BUFx12`` took its worst load from 359 to
+357 ps on a trial, so the loads are moved instead. Commit 60f5a41 gives
+each net's loads over 80% of the limit to new ``BUFx4f`` buffers, in
+groups of at most 12 along the longer side of their box, each buffer at
+its group's centre. On try 5's database that placed 13 buffers on the
+three nets, with setup and hold unchanged before routing.
+
+Outline. The floorplan step sized the core from the mended RTL's own
+synthesized area (10,002 um2 against the frozen RTL's 9,648 um2 as the
+floorplan step counts them), so the die grew to 118.121 um by 186.594 um,
+over the goal that fixes the outline of the RTL at freeze, and the pins
+of the west edge spread with it (the check's excerpt shows three moved
+by 64 and 128 nm). Commit
+f705989 sets the die and core boxes to that outline. A floorplan run of
+the mended RTL then gives the frozen RTL's rows and every pin where
+``handoff/mof_pin_order.csv`` has it, at 48.3% starting utilization.

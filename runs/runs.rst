@@ -337,3 +337,13 @@ included). Records with the details are beside this file.
      - 
      - 9,443
      - r25_layout.rst
+   * - r25 try 5 (rebuild of try 4 from an empty build folder; slew repair in the clean-up)
+     - 1849af4 to 9b98ad5
+     - ``make signoff``: SIGNOFF FAIL on slew (15 pins over at FF, worst 371.2 ps), the die area goal (22,040.6 um2) and the pin order; every other check passed
+     - +5.3
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 10,096
+     - r25_layout.rst
