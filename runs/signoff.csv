@@ -1,7 +1,7 @@
 name,figure,value
 mof,bench_fusing_end_ns,5032.7
 mof,bench_fusing_start_ns,584.7
-mof,bench_latency_cycles,7
+mof,bench_latency_cycles,10
 mof,bench_reach_fused_per_kpair,1000
 mof,bench_reach_uops_in_per_kcycle,8000
 mof,bench_slots_out_per_kcycle,8000
