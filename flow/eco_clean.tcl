@@ -235,19 +235,85 @@ puts "eco clean: $split_buffers buffers on [dict size $split_nets] nets for thei
 
 repair_design -slew_margin 5 -verbose
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+
+# Macro clock buffers. Try 6 of r25 reached the clock pins of bank 0 half 0
+# at 352.6 ps at SS, over the 350 ps insertion limit, behind a BUFx12 that
+# took 51 ps to drive the macro's two 25 fF clock pins. A macro clock
+# buffer whose pins are reached later than 345 ps becomes a BUFx24 in
+# place (346.3 ps there on try 6's parasitics). Its input pin has exactly
+# the BUFx12's shapes, so the trunk's via stack still lands on it and the
+# trunk keeps its wiring; the cells that the wider cell covers are moved
+# aside, and they and its output net are routed again. The macros' own
+# paths have over 200 ps of setup and 9 ps of hold to spare.
+proc pin_shapes {master pin_name} {
+  set shapes {}
+  foreach mpin [[$master findMTerm $pin_name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+set wide_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set kept_in_place {}
+set pushed_aside [dict create]
+foreach buffer [$block getInsts] {
+  if {![string match macro_clock_buffer_* [$buffer getName]]} continue
+  set latest 0.0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  }
+  if {$latest <= 345.0} continue
+  set master [$buffer getMaster]
+  if {[pin_shapes $master A] ne [pin_shapes $wide_master A]} {
+    error "eco clean: [$master getName] and BUFx24_ASAP7_75t_SL differ at pin A"
+  }
+  if {[$buffer getOrient] ni {R0 MX}} {
+    error "eco clean: [$buffer getName] is placed [$buffer getOrient], so a wider cell would move its input pin"
+  }
+  set location [$buffer getLocation]
+  replace_cell [$buffer getName] BUFx24_ASAP7_75t_SL
+  if {[$buffer getLocation] ne $location} {
+    error "eco clean: [$buffer getName] moved when it was resized"
+  }
+  lappend kept_in_place $buffer
+  set box [$buffer getBBox]
+  foreach other [$block getInsts] {
+    if {$other eq $buffer} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] != [$box yMin] || [$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} continue
+    if {[$other getPlacementStatus] ni {PLACED}} {
+      error "eco clean: [$other getName] ([$other getPlacementStatus]) lies under the resized [$buffer getName]"
+    }
+    dict set pushed_aside [$other getName] 1
+  }
+  puts "eco clean: [$buffer getName] from [$master getName] to BUFx24_ASAP7_75t_SL, its pins reached at [format %.1f $latest] ps; [dict size $pushed_aside] cells to move aside"
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} continue
   if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[dict exists $pushed_aside $name]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+foreach buffer $kept_in_place {
+  $buffer setPlacementStatus LOCKED
+  lappend locked $buffer
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach buffer $kept_in_place {
+  if {[$buffer getLocation] ne [lindex [dict get $cells_before [$buffer getName]] 1]} {
+    error "eco clean: [$buffer getName] moved in legalization"
+  }
 }
 check_placement -verbose
 global_connect
@@ -260,6 +326,8 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    # A resized macro clock buffer's input pin stayed as it was (above).
+    if {$inst in $kept_in_place && [[$iterm getMTerm] getName] eq "A"} continue
     set old {}
     if {[dict exists $cells_before [$inst getName]]} {
       set old [dict get $cells_before [$inst getName]]
