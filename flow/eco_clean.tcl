@@ -239,7 +239,7 @@ set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
 # Macro clock buffers. Try 6 of r25 reached the clock pins of bank 0 half 0
 # at 352.6 ps at SS, over the 350 ps insertion limit, behind a BUFx12 that
 # took 51 ps to drive the macro's two 25 fF clock pins. A macro clock
-# buffer whose pins are reached later than 345 ps becomes a BUFx24 in
+# buffer whose pins are reached later than 347 ps becomes a BUFx24 in
 # place (346.3 ps there on try 6's parasitics). Its input pin has exactly
 # the BUFx12's shapes, so the trunk's via stack still lands on it and the
 # trunk keeps its wiring; the cells that the wider cell covers are moved
@@ -263,9 +263,9 @@ foreach buffer [$block getInsts] {
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
-  if {$latest <= 345.0} continue
+  if {$latest <= 347.0} continue
   set master [$buffer getMaster]
   if {[pin_shapes $master A] ne [pin_shapes $wide_master A]} {
     error "eco clean: [$master getName] and BUFx24_ASAP7_75t_SL differ at pin A"
