@@ -344,3 +344,66 @@ by 64 and 128 nm). Commit
 f705989 sets the die and core boxes to that outline. A floorplan run of
 the mended RTL then gives the frozen RTL's rows and every pin where
 ``handoff/mof_pin_order.csv`` has it, at 48.3% starting utilization.
+
+Try 6: the fixed outline
+========================
+
+Try 6 is ``make signoff`` started on 2026-12-29 at 14:43 UTC from an
+empty build folder, at commit f705989 (the fixed outline); the clean-up's
+load split (commit 60f5a41) landed before the flow reached it. The flow
+took 3 h 20 min to the final step, with the tests of the load split
+beside it (global placement 436 s, clock tree 374 s, global route 780 s,
+the trunk steps 1,724 s, detailed routing 2,961 s, the ECO's repair 892 s
+and its routing 2,592 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Try 5 (grown outline)
+     - Try 6 (outline of the freeze)
+   * - setup at SS after the clock tree's repair
+     - 
+     - +0.5 ps (1,095 hold buffers)
+   * - setup at SS after global route's repair
+     - -1.9 ps
+     - -26.1 ps (620 hold buffers), no overflow
+   * - detailed routing
+     - 0 violations
+     - 0 violations
+   * - the ECO's repair on the routed parasitics
+     - -61.6 to +0.04 ps
+     - -60.6 to +0.2 ps, 374 hold buffers
+   * - the ECO's routing and swaps
+     - +5.3 ps setup, +6.1 ps hold
+     - -33.1 to +5.2 ps setup (615 swaps), +5.4 ps hold
+   * - pins over the slew limit before the clean-up
+     - 47
+     - 0
+
+With nothing over the slew limit, the load split placed no buffer, so it
+has been tried only before routing, on try 5's database (an earlier trial
+of its routing beside try 6's detailed routing ran out of memory). Every
+check of ``signoff`` passed (SIGNOFF PASS, 29 passed), with setup
++5.2 ps at SS, hold +5.4 ps at FF, slew at most 294.7 ps, IR drop 1.16%,
+and DRC and LVS clean. Of the project's checks the clock tree report
+failed:
+
+.. code-block:: text
+
+   SS: late arrival at the macro clock pins min 327.8 max 352.6 ps
+   SS: insertion 352.6 ps (limit 350), skew 53.8 ps (limit 80)
+   FAIL SS: insertion 352.6 ps above 350 ps
+
+Both clock pins of bank 0 half 0 hang on ``macro_clock_buffer_0``, a
+``BUFx12`` 20 ps of wire down its trunk net, which takes 51 ps to drive
+the macro's two 25 fF pins at SS. On the final parasitics a ``BUFx24``
+there reads 346.3 ps and a ``BUFx16f`` 342.9 ps; the macro's own paths
+have 232 ps of setup and 10.4 ps of hold to spare. The ``BUFx24`` has
+exactly the ``BUFx12``'s input pin shapes, so the trunk's via stack still
+lands on it. Commit 4711618 resizes a macro clock buffer whose pins are
+reached late in the clean-up step, which keeps the buffer in place, moves
+aside the three cells that the wider cell covers and routes their nets and
+the buffer's output net again. Its first run judged the falling edge too,
+resized every macro clock buffer and stopped at a tap cell; the next
+commit judges the rising edge only, from 347 ps.
