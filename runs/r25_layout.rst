@@ -351,7 +351,7 @@ Try 6: the fixed outline
 Try 6 is ``make signoff`` started on 2026-12-29 at 14:43 UTC from an
 empty build folder, at commit f705989 (the fixed outline); the clean-up's
 load split (commit 60f5a41) landed before the flow reached it. The flow
-took 3 h 20 min to the final step, with the tests of the load split
+took 3 h 24 min to the end of the final step, with the tests of the load split
 beside it (global placement 436 s, clock tree 374 s, global route 780 s,
 the trunk steps 1,724 s, detailed routing 2,961 s, the ECO's repair 892 s
 and its routing 2,592 s).
@@ -363,7 +363,7 @@ and its routing 2,592 s).
      - Try 5 (grown outline)
      - Try 6 (outline of the freeze)
    * - setup at SS after the clock tree's repair
-     - 
+     - not read
      - +0.5 ps (1,095 hold buffers)
    * - setup at SS after global route's repair
      - -1.9 ps
