@@ -365,6 +365,32 @@ foreach name [dict keys $dirty] {
 }
 global_route -end_incremental
 
+# The incremental global routing takes every net of a resized cell as
+# changed and drops its wiring, the trunk of a resized macro clock buffer
+# too (seen on try 6 of r25). That trunk's wiring comes back from the
+# routing step's database, as the ECO's fixes restore every trunk
+# (flow/trunk_restore.tcl): the input pin that it lands on kept its shapes.
+set trunks_of_resized [dict create]
+foreach buffer $kept_in_place {
+  dict set trunks_of_resized [[[$buffer findITerm A] getNet] getName] 1
+}
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db [file join [file dirname $::env(RESULTS_DIR)] base 5_2_route.odb]
+set routed_block [[$routed_db getChip] getBlock]
+foreach trunk $trunks {
+  if {[$trunk getWire] ne "NULL"} continue
+  if {![dict exists $trunks_of_resized [$trunk getName]]} {
+    error "eco clean: trunk [$trunk getName] lost its wiring"
+  }
+  set routed_net [$routed_block findNet [$trunk getName]]
+  if {$routed_net eq "NULL" || [$routed_net getWire] eq "NULL"} {
+    error "eco clean: trunk [$trunk getName] has no wiring in the routed database"
+  }
+  [odb::dbWire_create $trunk] append [$routed_net getWire]
+  puts "eco clean: trunk [$trunk getName] wiring restored from the routed database"
+}
+odb::dbDatabase_destroy $routed_db
+
 if {[dict size $dirty]} {
   # Access points for every pin, found while every net is a plain net, as
   # the ECO's repair finds them for its routing. On r16's tries in one
