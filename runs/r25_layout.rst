@@ -407,3 +407,10 @@ aside the three cells that the wider cell covers and routes their nets and
 the buffer's output net again. Its first run judged the falling edge too,
 resized every macro clock buffer and stopped at a tap cell; the next
 commit judges the rising edge only, from 347 ps.
+Its second run resized ``macro_clock_buffer_0`` alone (352.6 ps on the
+ECO routing's parasitics) and moved three cells aside, but the incremental
+global routing that follows dropped the wiring of the buffer's trunk net,
+and the clean-up's routing stopped (``trunk clknet_3_0_0_clk_regs has no
+routing to hold``). The step now copies that trunk's wiring back from the
+routing step's database, as the ECO's fixes restore every trunk, and stops
+on any other trunk without wiring.
