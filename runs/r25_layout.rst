@@ -414,3 +414,38 @@ and the clean-up's routing stopped (``trunk clknet_3_0_0_clk_regs has no
 routing to hold``). The step now copies that trunk's wiring back from the
 routing step's database, as the ECO's fixes restore every trunk, and stops
 on any other trunk without wiring.
+
+With that, the clean-up's routing ended at 0 violations and ``make
+signoff`` at commit f031750 passed: SIGNOFF PASS (29 passed) and every
+project check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Try 6 before the resize
+     - Try 6 with the resize
+   * - clock insertion and skew at SS
+     - 352.6 ps, 53.8 ps (fail)
+     - 346.5 ps, 47.8 ps
+   * - clock insertion at TT and FF
+     - 265.7 ps, 218.8 ps
+     - 262.9 ps, 218.0 ps
+   * - setup at SS, hold at FF
+     - +5.2 ps, +5.4 ps
+     - +5.2 ps, +5.4 ps
+   * - worst slew
+     - 294.7 ps
+     - 294.7 ps
+   * - IR drop, VDD
+     - 1.16% at macro_clock_buffer_0
+     - 1.47% at macro_clock_buffer_0
+   * - power at TT
+     - 147.3 mW
+     - 147.3 mW
+
+The wider buffer draws its current through the same rail, so the worst
+VDD drop rose to 1.47% beside it, within the 2% limit. ``signoff run
+--record`` on the same database wrote ``runs/signoff.csv`` (SIGNOFF PASS,
+27 passed). At commit 8fbb575, which holds that record, every flow step is
+up to date.
