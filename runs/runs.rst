@@ -347,3 +347,13 @@ included). Records with the details are beside this file.
      - 0
      - 10,096
      - r25_layout.rst
+   * - r25 try 6 (outline of the freeze; macro clock buffer resize in the clean-up)
+     - f705989 to 8fbb575
+     - ``make signoff``: SIGNOFF PASS and every project check (clock insertion 346.5 ps at SS); release 1.1
+     - +5.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 10,097
+     - r25_layout.rst
