@@ -10,10 +10,10 @@ resets and test controls, feed its supply pins and respect the port budgets.
 The behaviour at the ports is specified in "mof: ports, registers and
 behaviour", and the floorplan and clocking in "mof: implementation plan".
 
-The views are written from the signed-off database, that of run r17
-(SIGNOFF PASS of ``make signoff`` from a clean checkout of commit
-b159940); the README names what is still open and which release
-rebuilt it.
+The views are written from the signed-off database, that of run r25
+try 6 (release 1.1, SIGNOFF PASS of ``make signoff`` at commit 8fbb575);
+the README names what is still open. The power and hold figures below are
+of release 1.0's layout, run r17, where they say so.
 
 Views
 =====
@@ -87,7 +87,9 @@ The pin order file ``handoff/mof_pin_order.csv`` gives each signal port
 with its edge, its order along the edge, its direction, layer, centre and
 size, for the core's floorplan. It is generated from the final database by
 ``scripts/pin_order.sh`` (``make pin-order RUN=name``) and committed with the
-name of the run it came from, at present run r17. ``make handoff`` writes
+name of the run it came from, at present run r17. The mended RTL's layout,
+run r25 try 6, keeps r17's outline, and its final database gives the same
+file. ``make handoff`` writes
 the views and fails unless the committed file is what the final database
 gives. The generator also fails where a port lies on another edge than its
 group below.
@@ -174,7 +176,9 @@ pins to the cells and macros, with the macros taken at 1.2 mW each. In the
 chip this drop adds to the drop of the chip's grid from the bumps to the M9
 pins, and the chip's grid may take only what its total budget leaves after
 the block's 2%. Measured by ``signoff`` on the block alone at full rate,
-run r17 drops 1.12% on ``VDD`` and 1.13% on ``VSS`` (run record r19).
+run r17 drops 1.12% on ``VDD`` and 1.13% on ``VSS`` (run record r19), and
+run r25 try 6 drops 1.47% on ``VDD`` beside its resized macro clock
+buffer and 1.13% on ``VSS`` (run record r25).
 
 For the chip's power budget the block is measured at two activities on
 run r17's final layout, with parasitics extracted from it, at TT and FF.

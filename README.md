@@ -11,17 +11,21 @@ reused in all 96 cores. Its own timing is therefore its flat timing.
 
 ![placed layout](runs/mof_placed.png)
 
-Final layout of run r17, release 1.0's layout, of the RTL before the
-mends of commit 82fd844 (`make picture RUN=r17` at commit 535d06a):
-flip-flops coloured by unit (buffer blue, pair check orange, prefetch
-queue green, window red, merge brown, credit pink, APB cyan), every other
-cell grey, the sixteen macros outlined in their two columns at the west
-edge. Filler, tap and decap cells are not drawn.
+Final layout of run r25 try 6, release 1.1 (`make picture RUN=r25` at
+commit f031750): flip-flops coloured by unit (buffer blue, pair check
+orange, prefetch queue green, window red, merge brown, credit pink, APB
+cyan), every other cell grey, the sixteen macros outlined in their two
+columns at the west edge. Filler, tap and decap cells are not drawn.
 
 ## Status
 
-The block at its current RTL is **not signed off**. Commit 82fd844 mended
-two defects of the RTL released as 1.0 (record r24):
+Release 1.1 (commit 8fbb575) holds the mended RTL and its layout, run r25
+try 6, and is signed off: `make signoff`, whose flow started from an
+empty build folder, gave SIGNOFF PASS with every project check passed,
+`make handoff` passed, and `signoff run signoff/mof.toml --release` gave
+SIGNOFF PASS (section Releases, which says which steps were built again
+in the same folder). Commit 82fd844 mended two defects of the RTL released as 1.0
+(record r24):
 
 - an APB transfer whose core access was done just before a core reset
   could end with success and read data 0, because the core reset cleared
@@ -30,33 +34,18 @@ two defects of the RTL released as 1.0 (record r24):
   had not sent, so micro-ops that trickled into an empty buffer reached
   rename after up to 31 cycles against the limit of 10.
 
-The mended RTL passes the bench, coverage, mutants and the four-state
-reset simulation, and every depth from 12 to 20 meets throughput and the
-latency limit. Its layout, run r25, has not been finished. The netlist of
-commit 92e30a4 places at -27.0 ps on 18 endpoints, its clock tree's repair
-meets setup, its global route has no overflow and leaves -1.9 ps on 2
-endpoints, detailed routing ends with no violation, and the ECO's repair
-takes setup from -61.6 ps to +0.2 ps with hold met. The ECO's routing ends
-with no violation, and its threshold-voltage swaps leave +5.3 ps of setup
-and +6.1 ps of hold at SS with the new wiring. The ECO's last steps, the
-final step and `make signoff` had not run to their end when try 4's build
-cache was lost with its machine. Try 5 is `make signoff` from an empty
-build folder on a new machine, started on 2026-12-29, with the ECO's
-repair given the flow's list of cells not to use (commit 331c5cf; try 4's
-repair had put an `HB1xp67` wire buffer behind the worst slew). An earlier netlist of the same function placed at
--370.7 ps and did not route (`runs/r25_layout.rst`).
-`make signoff` has not run on the mended RTL, and `signoff/pending`
-lists every check that waits for its final database.
+The layout keeps release 1.0's outline and pins, so the block drops into
+the same place of the core's floorplan. The mended RTL synthesizes 3.7%
+larger than the frozen RTL, so it starts at 48.3% utilization of that
+outline (plan, section Floorplan). Release 1.0 (commit aef2cc9, layout
+r17) contains both defects and is replaced by release 1.1. Release 1.0.1
+was never released.
 
-Release 1.0 (commit aef2cc9, layout r17) is the last signed-off release,
-and it contains both defects. Release 1.0.1, hand-off corrections on
-r17's layout, was never released: its release run had not finished when
-the mends came, and they replace it. Its power, test and picture work
-stays in the tree, and its figures describe r17's layout.
-
-### The mended RTL
+### The mended RTL and its layout
 
 Figures of commit 82fd844 or later, at `WINDOW_DEPTH` 16 unless stated.
+The layout figures are of run r25 try 6, from `make signoff` at commit
+8fbb575 unless stated.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -69,11 +58,23 @@ Figures of commit 82fd844 or later, at `WINDOW_DEPTH` 16 unless stated.
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches | `make coverage` |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20; the four survivors are those of `tests/mutants` | `make mutants` |
 | synthesized size | the measured size | 63,395 cells, 9,363 flip-flops (release 1.0: 62,976 and 9,314) | `flow/netlist`, commit 92e30a4 |
-| setup slack at SS after placement | about -55 ps | -27.0 ps, 18 endpoints (release 1.0's r10: -5.5 ps, 4) | r25 try 4, commit 92e30a4 |
-| setup slack at SS after global route | | -1.9 ps, 2 endpoints; no overflow | r25 try 4, commit 92e30a4 |
-| detailed routing | no violation | 0 violations after eight iterations | r25 try 4, commit 92e30a4 |
-| setup slack at SS after the ECO's repair | | +0.2 ps (-61.6 ps before it), routed parasitics of the old wiring | r25 try 4, commit 92e30a4 |
-| setup and hold at SS after the ECO's routing and swaps | | +5.3 ps and +6.1 ps; 8 pins were over the 320 ps slew limit before the swaps (worst 386.8 ps), not read after them | r25 try 4, commit 92e30a4 |
+| gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | `signoff` gatesim |
+| scan chains | 8 within 5% | 1,170 or 1,171 flip-flops each, one lockup latch; shift simulation passes on the final netlist | `scripts/scan_shift.sh` |
+| cells of the final layout (no fill, decap or macro) | the measured size; about 50,000 was first estimated | 72,848 standard cells (95,226 fill, decap and tap cells left out) | `scripts/vt_mix.sh` |
+| die and core | the outline at freeze, 21,958.2 um2 at most | 117.901 um by 186.242 um (21,958.1 um2), core 113.832 um by 181.980 um; 48.3% starting utilization, aspect 1.6 | `signoff` goals, `scripts/check_floorplan.sh` |
+| clock insertion and skew at SS | at most 350 ps, 80 ps | 346.5 ps and 47.8 ps at SS, 262.9 and 40.1 at TT, 218.0 and 36.7 at FF | `scripts/clock_tree_report.sh` |
+| global route overflow | none | none | r25 try 6 |
+| detailed route | no violation | sign-off's routing check: 0 violations, 0 opens, 0 shorts | `signoff` routing |
+| setup at SS, `func` | 0 ps | +5.2 ps (+220.7 at TT, +305.5 at FF) | `signoff` slack |
+| hold, `func` and `shift` | 0 ps | +5.4 ps at FF, +12.3 at TT, +20.3 at SS | `signoff` slack |
+| shift setup | 0 ps | +1,040.2 ps at SS | `signoff` slack |
+| power at full rate (fusing phase) | for the chip's budget | 147.3 mW at TT (macros 99.0 mW by the kit's placeholder model) | `signoff` power |
+| static IR drop, at full rate | at most 2% | VDD 1.47% (beside the resized macro clock buffer), VSS 1.13% | `signoff` ir |
+| slew and capacitance | the cells' limits | none over; worst slew 294.7 ps | `signoff` electrical |
+| DRC and LVS | clean | DRC: no violation on the 46 of 228 windows that `make signoff` draws; LVS passes | `signoff` drc, lvs |
+| rule report | clean | clean: every qualifying cell padded, no clock trunk shape below M6 away from pins, reserved tracks free | `scripts/rule_report.sh` |
+| pin order | release 1.0's | equal to `handoff/mof_pin_order.csv` | `scripts/pin_order.sh --check` |
+| SLVT share | at most 25% | 10.3% of 72,848 cells | `scripts/vt_mix.sh` |
 
 The latency figure is the worst decode-to-rename time of every micro-op
 that finds the buffer empty in the workload run's phases above, checked
@@ -84,8 +85,8 @@ the case that the age of section Selection of the specification bounds.
 ### Release 1.0's layout (r17), RTL before the mends
 
 These figures are of release 1.0's layout, whose RTL has the two defects.
-They stand until the mended RTL's layout replaces them. The release was
-signed off with SIGNOFF PASS of `make signoff` and every project check.
+The release was signed off with SIGNOFF PASS of `make signoff` and every
+project check. They are kept for comparison with the table above.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -108,21 +109,22 @@ signed off with SIGNOFF PASS of `make signoff` and every project check.
 | starting utilization, aspect | 48%, 1.6 | 48%, 1.6 | r10, d4e3163 |
 | SLVT share | at most 25% | 10.9% of 72,615 cells, final layout | `scripts/vt_mix.sh` in `make signoff` on r17, b159940 |
 
-The 48% starting utilization gives a die of 117.901 um by 186.242 um
-(21,958.1 um2), with the core 113.832 um by 181.980 um, 2 um inside it.
-The outline is a locked goal, and the mended RTL's floorplan keeps it. The
-run table and the records of each run are in `runs/`. The macro power
+The 48% starting utilization of the RTL at freeze gave a die of
+117.901 um by 186.242 um (21,958.1 um2), with the core 113.832 um by
+181.980 um, 2 um inside it. The outline is a locked goal, and the flow
+now sets it as it stands, so the mended RTL's layout keeps it. The run
+table and the records of each run are in `runs/`. The macro power
 figures are estimates: the kit's `fakeregfile_32x46` is a placeholder
 that charges every clock edge, read or not.
 
 ![clock trunks](runs/mof_clock_trunks.png)
 
-Clock trunks of run r17's final layout (`make picture RUN=r17` at commit
-535d06a): M6 trunk wires blue and M7 red over the reserved one-in-four M6
+Clock trunks of run r25 try 6's final layout (`make picture RUN=r25` at
+commit f031750): M6 trunk wires blue and M7 red over the reserved one-in-four M6
 and M7 tracks, the macros grey in two columns with the channel between
 them yellow, and an enlarged window in which the reserved tracks can be
-told apart. The routed picture of all of M2 to M7 is
-`runs/mof_routed.png`.
+told apart. The routed picture of all of M2 to M7,
+`runs/mof_routed.png`, is still of run r17's final layout.
 
 ### Size
 
@@ -179,6 +181,19 @@ On the mended RTL:
   placement (r25), and the clock tree and global route of commit 92e30a4's
   netlist (r25 try 4).
 
+- The layout of the mended RTL, run r25 try 6, in release 1.0's outline
+  and pin order: routing with no violation, DRC on the drawn windows and
+  LVS clean, timing and electrical met at every corner in both modes,
+  clock tree within 350 ps and 80 ps after the clean-up's resize of bank 0
+  half 0's clock buffer, rule report clean, power and IR drop at full
+  rate, gate-level simulation and equivalence of the final netlist, scan
+  shift through every chain, the hand-off views and the pin order file:
+  SIGNOFF PASS of `make signoff` and of release 1.1, and `runs/signoff.csv`
+  recorded from it by `signoff run --record` (record r25).
+- The test command: `.ci/run` passed in 984 s on a clean clone of commit
+  86a1c86 with an empty HOME.
+
+
 On release 1.0's layout (r17), RTL before the mends:
 
 - Constraints for the `func` and `shift` modes, with the scan ports on
@@ -207,20 +222,25 @@ On release 1.0's layout (r17), RTL before the mends:
 
 ### Open
 
-- The layout of the mended RTL (run r25): try 5, `make signoff` from an
-  empty build folder, has to finish, then the hand-off and the release
-  run. In try 4, after the ECO's routing, 8 pins were over the 320 ps slew
-  limit (worst 386.8 ps, behind an `HB1xp67` wire buffer that the ECO's
-  repair took because it ran without the flow's list of cells not to use;
-  mended for try 5 at commit 331c5cf).
-  Until it is routed, closed and signed off, every
-  layout, netlist and timing item of `signoff` stands in `signoff/pending`,
-  and the project's own checks of the final layout (scan shift, clock
-  tree, rule report, Vt mix, M6 use, pin order, views, power split, scan
-  capture) have not run on it. `runs/signoff.csv` still holds release
-  1.0's figures.
-- The figures of release 1.0's layout in the table above are of the RTL
-  before the mends.
+- The clock insertion at bank 0 half 0 is 346.5 ps at SS against the limit
+  of 350 ps, and it meets the limit only through the clean-up's resize of
+  its clock buffer. The cause stays in the flow: each macro's clock buffer
+  is a twin of a leaf buffer, placed at the macro, 20 ps of wire down its
+  trunk net from the leaf it copies, and it drives both 25 fF clock pins
+  (record r25). A new placement can meet it again on another macro.
+- The clean-up's load split for slew has been run only before routing (on
+  try 5's database), because try 6 had no pin over the limit; its routing
+  was not seen. The worst slew of try 6 is 294.7 ps of 320 ps.
+- The repairs on the routed block time each net that they change with no
+  wire (OpenROAD's EST-0027), so a net that they create is judged only
+  after the next routing.
+- The statement of work asks for 48% starting utilization, and the locked
+  goal fixes the outline at freeze. The mended RTL starts at 48.3% of that
+  outline, so the outline was kept and the utilization is 0.3 points over.
+- `make power` (the split of power at full rate and at idle) and
+  `make scan-capture` have not run on the mended layout; their figures in
+  the tables are of r17. `signoff`'s own power figure of the mended layout
+  is in the first table.
 - The placement moves a long way with small changes to the netlist: two
   netlists of one function (the settled test written in two forms, proved
   equal) placed at -370.7 ps and at -27.0 ps, the first with 1,608 nets
@@ -233,7 +253,7 @@ On release 1.0's layout (r17), RTL before the mends:
   4.0 um from its tiles' edges was not traced in its source (record r22).
 - The ECO's routing goes over every net (89 min on r15), because the
   router's incremental mode failed on the ECO's repair database (r12a).
-  A whole rebuild therefore takes about eight hours on this machine.
+  The ECO's routing took 43 min of r25 try 6's 3.4 hours of flow.
 - DRC of r17 left four windows in the top row never drawn in 117 draws;
   `signoff` cannot be asked for a window by name (record r21).
 - Class 7 (compare and branch) fuses with the fused slot writing the
@@ -258,12 +278,11 @@ script; `signoff`'s clock check holds the clock pins' slew.
 
 A release run starts from a clean checkout and an empty build folder, so
 that every flow step is built again from the committed files, never from
-a cache. A full rebuild of release 1.0 takes about eight hours on this
-15-core machine, most of it in detailed routing and the ECO's routing
-(3.8 hours through detailed routing, and about 3.4 hours for the ECO's
-steps by the times of r15 to r17, record r23), so a release run must start
-first and run with nothing heavy beside it. To build any release from its
-commit:
+a cache. On this 15-core machine the flow of release 1.1 took 3.4 hours
+from an empty build folder, most of it in detailed routing and the ECO's
+routing (record r25, try 6), `make signoff`'s checks about half an hour,
+and the release run as long again, so a release run must start first and
+run with nothing heavy beside it. To build any release from its commit:
 
     git clone REPOSITORY mof-RELEASE && cd mof-RELEASE && git checkout COMMIT
     mkdir -p /var/cache/mof-RELEASE && ln -s /var/cache/mof-RELEASE build   # must be empty
@@ -274,13 +293,37 @@ commit:
 `make signoff` prints `make signoff: all passed` at the end, and
 `signoff` prints `SIGNOFF PASS`. The views are in `build/views`.
 
-No release holds the mended RTL yet. Its release needs the layout of run
-r25 closed, then `make signoff` from an empty build folder, `make handoff`
-and `signoff run --release` on that commit. The steps of r25's try 4 took
-3.2 hours up to the end of the ECO's repair (record r25); with the ECO's
-later steps and the final step at r15 to r17's times (about 2.8 hours),
-`make signoff`'s checks, the hand-off and the release run, a release of the
-mended RTL comes to about 7.3 hours.
+### Release 1.1
+
+Release 1.1 is commit 8fbb575: the RTL mended at commit 82fd844 and the
+layout of run r25 try 6 in release 1.0's outline and pins. Its `make
+signoff` started on 2026-12-29 from an empty build folder at commit f705989.
+Commits 60f5a41 to 8fbb575 changed only steps that the flow had not
+reached, or the clean-up step and the steps after it, which the flow then
+built again in the same folder (each step's key is the content of its
+inputs). At the release commit `scripts/flow_run.sh final` finds every
+step up to date, so every database is the one that the release commit's
+files give. At commit 8fbb575, with those steps up to date in that folder,
+`make signoff` gave SIGNOFF PASS (29 passed; not applicable: frozen,
+antenna, rebuilt, levels and faults) with every project check passed in
+about 25 minutes, `make handoff` passed (views written, pin order file
+equal to the final database), and `signoff run signoff/mof.toml --release`
+gave SIGNOFF PASS in 26.8 minutes, both on 2026-12-29. Release 1.1's
+build folder was therefore empty at the start of its flow but not at the
+start of the clean-up's last run; a rebuild of commit 8fbb575 from an
+empty folder in one go has not been run.
+
+It contains:
+
+- the RTL with both mends, the reference model and bench;
+- the flow, constraints and scripts that rebuild the layout of run r25 try
+  6 (`make signoff`) and its hand-off views (`make handoff`: GDS, abstract
+  LEF, netlist, SDC, Liberty and SPEF at SS, TT and FF), which are built,
+  not committed;
+- the pin order file `handoff/mof_pin_order.csv`, unchanged from release
+  1.0, which the final database of r25 try 6 gives too;
+- the specification, implementation plan, design review and integration
+  notes (`doc/`), and the run records (`runs/`).
 
 ### Release 1.0.1, not released
 
