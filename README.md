@@ -190,8 +190,8 @@ On the mended RTL:
   shift through every chain, the hand-off views and the pin order file:
   SIGNOFF PASS of `make signoff` and of release 1.1, and `runs/signoff.csv`
   recorded from it by `signoff run --record` (record r25).
-- The test command: `.ci/run` passed in 984 s on a clean clone of commit
-  86a1c86 with an empty HOME.
+- The test command: `.ci/run` passed in 812 s on a clean clone of commit
+  916b1ae with an empty HOME.
 
 
 On release 1.0's layout (r17), RTL before the mends:
