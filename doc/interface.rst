@@ -480,11 +480,17 @@ until it reaches rename, reaches the rename port in cycle 10 at the latest,
 at every window depth. It passes the pair check at edge 4. Each later
 edge either leaves the prefetch queue empty, which ages the micro-op and
 every possible producer older than it by one, or leaves micro-ops in the
-queue, which happens only when the window was full and the walk took
-eight slots from it. The age rule of Selection therefore brings the
-micro-op to the walk, with nothing before it waiting, in cycle 8 at the
-latest. A trickle of possible producers with no consumer, one a cycle,
-gives exactly 10.
+queue, which happens only when that edge fills the window or takes R
+micro-ops into it. At depths 12 and 13, where R = D, such an edge leaves
+the window full, and it is the full-window rule of Selection, not the age,
+that lets the eight oldest micro-ops leave in the next cycle. From 14 up,
+where R is eight, such an edge takes eight micro-ops into the window, since
+with eight or more credits a walk always leaves room for eight, and each
+micro-op that stays in the window then has at least six younger ones in
+the next cycle. These cases of ``settled(k)`` in Selection, the age, the
+full window and six younger micro-ops, therefore bring the micro-op to the
+walk, with nothing before it waiting, in cycle 8 at the latest. A trickle
+of possible producers with no consumer, one a cycle, gives exactly 10.
 
 A cycle with fewer credits is a stall of rename and delays the micro-op
 further. After a stall that filled the window and the prefetch queue, a
