@@ -11,9 +11,10 @@ The behaviour at the ports is specified in "mof: ports, registers and
 behaviour", and the floorplan and clocking in "mof: implementation plan".
 
 The views are written from the signed-off database, that of run r25
-try 6 (release 1.1, SIGNOFF PASS of ``make signoff`` at commit 8fbb575);
-the README names what is still open. The power and hold figures below are
-of release 1.0's layout, run r17, where they say so.
+try 6 (releases 1.1 and 1.2, SIGNOFF PASS of ``make signoff`` at commits
+8fbb575 and 2832f78, the second from an empty build folder); the README
+names what is still open. Some figures below are of release 1.0's layout,
+run r17, where they say so.
 
 Views
 =====
@@ -181,21 +182,18 @@ run r25 try 6 drops 1.47% on ``VDD`` beside its resized macro clock
 buffer and 1.13% on ``VSS`` (run record r25).
 
 For the chip's power budget the block is measured at two activities on
-run r17's final layout, with parasitics extracted from it, at TT and FF.
-Full rate is the fusing phase of the workload run (584.7 ns to 5,032.7 ns,
-4,000 cycles at eight micro-ops in), the window over which ``signoff``
-also judges power and IR drop. Idle was the span of the same run from
-9,800 ns to 10,260 ns (414 cycles), after the block has drained. The
-clocks run, no micro-op is at the decode or rename port, and the testbench
-only writes the class enables and reads the eight counters over APB. The
-workload run has grown since with the latency phases of the mended RTL,
-and the same quiet span now lies from 24,722.9 ns to 25,193.3 ns
-(``tests/power/quiet_probe.sv``), so ``make power`` now takes idle from
-24,730 ns to 25,190 ns (414 cycles). The figures below are r17's, over the
-earlier span.
-``make power`` repeats the four runs (``scripts/power_activities.sh``).
+the final layout of run r25 try 6, with parasitics extracted from it, at
+TT and FF (run record r26). Full rate is the fusing phase of the workload
+run (584.7 ns to 5,032.7 ns, 4,000 cycles at eight micro-ops in), the
+window over which ``signoff`` also judges power and IR drop. Idle is the
+span of the same run from 24,360 ns to 24,820 ns (414 cycles), after the
+block has drained: the clocks run, no micro-op is at the decode or rename
+port, and the testbench only writes the class enables and reads the eight
+counters over APB. ``make power`` repeats the four runs
+(``scripts/power_activities.sh``) and finds the idle span each time with
+``tests/power/quiet_probe.sv`` on the RTL bench.
 
-.. list-table:: Power of run r17 in mW (run record r19)
+.. list-table:: Power of run r25 try 6 in mW (run record r26)
    :header-rows: 1
    :widths: 30 17 17 17 17
 
@@ -205,24 +203,24 @@ earlier span.
      - Full rate, FF
      - Idle, FF
    * - Logic
-     - 48.4
-     - 4.2
-     - 63.5
-     - 5.4
+     - 48.3
+     - 4.3
+     - 63.3
+     - 5.6
    * - Flip-flops and lockup latch
-     - 15.1
-     - 1.6
-     - 19.5
-     - 2.0
+     - 15.2
+     - 1.7
+     - 19.6
+     - 2.1
    * - Clock tree and clock gates
      - 10.6
-     - 2.4
-     - 14.6
-     - 3.3
+     - 2.5
+     - 14.7
+     - 3.4
    * - Buffers (repair, hold, ports)
-     - 12.5
+     - 12.3
      - 0.0
-     - 16.1
+     - 15.7
      - 0.0
    * - Other logic
      - 10.2
@@ -240,10 +238,10 @@ earlier span.
      - 19.2
      - 19.2
    * - Total
-     - 147.5
-     - 102.8
-     - 162.6
-     - 104.1
+     - 147.3
+     - 102.9
+     - 162.4
+     - 104.3
 
 The logic figures are the block's own and can be budgeted as they stand.
 They include leakage (2.2 mW at TT) and leave out glitches, because the
@@ -437,8 +435,9 @@ for example, stops every queue write in mission mode and would escape in
 all 96 cores.
 
 ``scripts/scan_capture.sh`` shows the protocol on the final netlist of run
-r17 (run record r20). A capture edge with ``test_mode`` at 0 writes the
-prefetch queue and the write is seen on the chains. With the queue gate's
+r25 try 6 (run record r26), as it did on run r17's (run record r20). A
+capture edge with ``test_mode`` at 0 writes the prefetch queue (53 bits)
+and the write is seen on the chains. With the queue gate's
 enable forced to 0 the write is lost and the check fails, as it should.
 With the same fault and ``test_mode`` held at 1 the write is seen anyway,
 which is the escape described above. A later layout will take the gates'

@@ -357,3 +357,13 @@ included). Records with the details are beside this file.
      - 0
      - 10,097
      - r25_layout.rst
+   * - r26 release 1.2 (rebuild of r25 try 6 from an empty build folder in one go)
+     - 2832f78
+     - ``make signoff``: SIGNOFF PASS and every project check; every database equal to try 6's; release 1.2
+     - +5.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 10,097
+     - r26_release_1_2.rst

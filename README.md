@@ -11,7 +11,7 @@ reused in all 96 cores. Its own timing is therefore its flat timing.
 
 ![placed layout](runs/mof_placed.png)
 
-Final layout of run r25 try 6, release 1.1 (`make picture RUN=r25` at
+Final layout of run r25 try 6, releases 1.1 and 1.2 (`make picture RUN=r25` at
 commit f031750): flip-flops coloured by unit (buffer blue, pair check
 orange, prefetch queue green, window red, merge brown, credit pink, APB
 cyan), every other cell grey, the sixteen macros outlined in their two
@@ -19,12 +19,16 @@ columns at the west edge. Filler, tap and decap cells are not drawn.
 
 ## Status
 
-Release 1.1 (commit 8fbb575) holds the mended RTL and its layout, run r25
-try 6, and is signed off: `make signoff`, whose flow started from an
-empty build folder, gave SIGNOFF PASS with every project check passed,
-`make handoff` passed, and `signoff run signoff/mof.toml --release` gave
-SIGNOFF PASS (section Releases, which says which steps were built again
-in the same folder). Commit 82fd844 mended two defects of the RTL released as 1.0
+Release 1.2 (commit 2832f78) holds the mended RTL and its layout, run r25
+try 6, and is signed off: `make signoff` from an empty build folder, in one
+go, gave SIGNOFF PASS with every project check passed, `make handoff`
+passed, and `signoff run signoff/mof.toml --release` gave SIGNOFF PASS
+(section Releases). Release 1.2 differs from release 1.1 (commit 8fbb575)
+only in the specification's latency argument (section Pipeline), whose
+condition for an edge that leaves micro-ops in the prefetch queue now
+follows the refill rule; the RTL, bench, flow and layout are release
+1.1's, and every database of its rebuild equals release 1.1's (record
+r26). Commit 82fd844 mended two defects of the RTL released as 1.0
 (record r24):
 
 - an APB transfer whose core access was done just before a core reset
@@ -38,14 +42,15 @@ The layout keeps release 1.0's outline and pins, so the block drops into
 the same place of the core's floorplan. The mended RTL synthesizes 3.7%
 larger than the frozen RTL, so it starts at 48.3% utilization of that
 outline (plan, section Floorplan). Release 1.0 (commit aef2cc9, layout
-r17) contains both defects and is replaced by release 1.1. Release 1.0.1
-was never released.
+r17) contains both defects and was replaced by release 1.1, which release
+1.2 replaces. Release 1.0.1 was never released.
 
 ### The mended RTL and its layout
 
 Figures of commit 82fd844 or later, at `WINDOW_DEPTH` 16 unless stated.
-The layout figures are of run r25 try 6, from `make signoff` at commit
-8fbb575 unless stated.
+The layout figures are of run r25 try 6, from `make signoff` of release
+1.2 at commit 2832f78 unless stated; release 1.1's `make signoff` at
+commit 8fbb575 gave the same figures from the same databases.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -60,6 +65,7 @@ The layout figures are of run r25 try 6, from `make signoff` at commit
 | synthesized size | the measured size | 63,395 cells, 9,363 flip-flops (release 1.0: 62,976 and 9,314) | `flow/netlist`, commit 92e30a4 |
 | gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | `signoff` gatesim |
 | scan chains | 8 within 5% | 1,170 or 1,171 flip-flops each, one lockup latch; shift simulation passes on the final netlist | `scripts/scan_shift.sh` |
+| scan capture with the gates closed | a gate's enable fault is observed | a queue write is seen on the chains after a capture edge with `test_mode` 0 (53 of 53 bits), is lost with the queue gate's enable forced to 0, and is seen again with `test_mode` held at 1 | `make scan-capture` on r25 try 6 (record r26) |
 | cells of the final layout (no fill, decap or macro) | the measured size; about 50,000 was first estimated | 72,848 standard cells (95,226 fill, decap and tap cells left out) | `scripts/vt_mix.sh` |
 | die and core | the outline at freeze, 21,958.2 um2 at most | 117.901 um by 186.242 um (21,958.1 um2), core 113.832 um by 181.980 um; 48.3% starting utilization, aspect 1.6 | `signoff` goals, `scripts/check_floorplan.sh` |
 | clock insertion and skew at SS | at most 350 ps, 80 ps | 346.5 ps and 47.8 ps at SS, 262.9 and 40.1 at TT, 218.0 and 36.7 at FF | `scripts/clock_tree_report.sh` |
@@ -68,7 +74,8 @@ The layout figures are of run r25 try 6, from `make signoff` at commit
 | setup at SS, `func` | 0 ps | +5.2 ps (+220.7 at TT, +305.5 at FF) | `signoff` slack |
 | hold, `func` and `shift` | 0 ps | +5.4 ps at FF, +12.3 at TT, +20.3 at SS | `signoff` slack |
 | shift setup | 0 ps | +1,040.2 ps at SS | `signoff` slack |
-| power at full rate (fusing phase) | for the chip's budget | 147.3 mW at TT (macros 99.0 mW by the kit's placeholder model) | `signoff` power |
+| power at full rate (fusing phase) | for the chip's budget | 147.3 mW at TT (logic 48.3, macros 99.0 by the kit's placeholder model plus 1.2 mW each), 162.4 mW at FF (logic 63.3) | `signoff` power; `make power` on r25 try 6 (record r26) |
+| power at idle (clocks running, drained) | for the chip's budget | 102.9 mW at TT (logic 4.3, macros 98.6 by the placeholder model), 104.3 mW at FF (logic 5.6) | `make power` on r25 try 6 (record r26) |
 | static IR drop, at full rate | at most 2% | VDD 1.47% (beside the resized macro clock buffer), VSS 1.13% | `signoff` ir |
 | slew and capacitance | the cells' limits | none over; worst slew 294.7 ps | `signoff` electrical |
 | DRC and LVS | clean | DRC: no violation on the 46 of 228 windows that `make signoff` draws; LVS passes | `signoff` drc, lvs |
@@ -188,10 +195,22 @@ On the mended RTL:
   half 0's clock buffer, rule report clean, power and IR drop at full
   rate, gate-level simulation and equivalence of the final netlist, scan
   shift through every chain, the hand-off views and the pin order file:
-  SIGNOFF PASS of `make signoff` and of release 1.1, and `runs/signoff.csv`
+  SIGNOFF PASS of `make signoff` and of releases 1.1 and 1.2, and `runs/signoff.csv`
   recorded from it by `signoff run --record` (record r25).
 - The test command: `.ci/run` passed in 812 s on a clean clone of commit
   916b1ae with an empty HOME.
+- The specification's latency argument (section Pipeline) states when an
+  edge leaves micro-ops in the prefetch queue as the refill rule gives it
+  (the edge fills the window or takes R micro-ops into it), and the
+  cases of section Selection that then bring a micro-op to the walk.
+- The rebuild of the mended layout from an empty build folder in one go
+  (release 1.2): every database from synthesis to the final one equal to
+  release 1.1's by MD5 sum, the GDS equal by KLayout's `strmcmp` and the
+  SPEF but for its date line (record r26).
+- `make power` and `make scan-capture` on run r25 try 6's final layout
+  (record r26). `make power` now finds its idle window on the bench each
+  time (`scripts/quiet_window.py`); its fixed window had fallen past the
+  end of the workload run once the bench grew, and it failed there.
 
 
 On release 1.0's layout (r17), RTL before the mends:
@@ -237,10 +256,6 @@ On release 1.0's layout (r17), RTL before the mends:
 - The statement of work asks for 48% starting utilization, and the locked
   goal fixes the outline at freeze. The mended RTL starts at 48.3% of that
   outline, so the outline was kept and the utilization is 0.3 points over.
-- `make power` (the split of power at full rate and at idle) and
-  `make scan-capture` have not run on the mended layout; their figures in
-  the tables are of r17. `signoff`'s own power figure of the mended layout
-  is in the first table.
 - The placement moves a long way with small changes to the netlist: two
   netlists of one function (the settled test written in two forms, proved
   equal) placed at -370.7 ps and at -27.0 ps, the first with 1,608 nets
@@ -282,7 +297,7 @@ a cache. On this 15-core machine the flow of release 1.1 took 3.4 hours
 from an empty build folder, most of it in detailed routing and the ECO's
 routing (record r25, try 6), `make signoff`'s checks about half an hour,
 and the release run as long again, so a release run must start first and
-run with nothing heavy beside it. To build any release from its commit:
+run with nothing heavy beside it. Release 1.2's flow took 3.2 hours. To build any release from its commit:
 
     git clone REPOSITORY mof-RELEASE && cd mof-RELEASE && git checkout COMMIT
     mkdir -p /var/cache/mof-RELEASE && ln -s /var/cache/mof-RELEASE build   # must be empty
@@ -292,6 +307,26 @@ run with nothing heavy beside it. To build any release from its commit:
 
 `make signoff` prints `make signoff: all passed` at the end, and
 `signoff` prints `SIGNOFF PASS`. The views are in `build/views`.
+
+### Release 1.2
+
+Release 1.2 is commit 2832f78: release 1.1 with the specification's
+latency argument corrected (section Pipeline). In the project's checkout
+at that commit, with no change in it and `build` a link to a new, empty
+folder, `make signoff` rebuilt every flow step in one go (3.2 hours;
+synthesis restored from the committed netlist) and gave SIGNOFF PASS (29
+passed; not applicable: frozen, antenna, rebuilt, levels and faults) with
+every project check passed, 3.7 hours in all, on 2026-12-29 and 30.
+`make handoff` then passed (views written, pin order file equal to the
+final database), and `signoff run signoff/mof.toml --release` gave
+SIGNOFF PASS (29 passed) in 20 minutes. Each database of the rebuild
+equals release 1.1's (record r26), so its figures are release 1.1's.
+
+It contains what release 1.1 contains, with the corrected specification.
+At its commit, as at release 1.1's, `make power` fails on its idle
+window, which lies past the end of the workload run; commit 067dcbd,
+after the release, finds the window on the bench, and the power figures
+of the mended layout come from it (record r26).
 
 ### Release 1.1
 
@@ -310,8 +345,10 @@ about 25 minutes, `make handoff` passed (views written, pin order file
 equal to the final database), and `signoff run signoff/mof.toml --release`
 gave SIGNOFF PASS in 26.8 minutes, both on 2026-12-29. Release 1.1's
 build folder was therefore empty at the start of its flow but not at the
-start of the clean-up's last run; a rebuild of commit 8fbb575 from an
-empty folder in one go has not been run.
+start of the clean-up's last run. Commit 8fbb575 itself has not been
+rebuilt from an empty folder in one go; release 1.2's commit, whose flow
+inputs are the same files, has, and gave the same databases (record
+r26).
 
 It contains:
 
@@ -434,7 +471,7 @@ them fails.
 | `make handoff` | `make views`, and the committed pin order file checked against the final database |
 | `make pin-order RUN=name` | `handoff/mof_pin_order.csv` written again from the final database |
 | `make picture RUN=name` | `runs/mof_placed.png` (cells by unit) and `runs/mof_clock_trunks.png` (trunks, reserved tracks, macro columns) from the final database; needs ImageMagick's `magick` |
-| `make power` | power of the final layout at full rate and at idle, at TT and FF, with the logic split by kind of cell (four `signoff --only power` runs, about 35 min, outside CI) |
+| `make power` | power of the final layout at full rate and at idle, at TT and FF, with the logic split by kind of cell (the idle span found by the quiet probe on the RTL bench, then four `signoff --only power` runs; about 20 min, outside CI) |
 | `make scan-capture` | gate-level scan capture of a prefetch queue write on the final netlist, with the queue gate free, with its enable forced to 0, and with `test_mode` held at 1 (about 8 min, outside CI) |
 | `scripts/congestion_picture.sh GRT.odb PNG` | the global-route congestion map of a database |
 
