@@ -198,7 +198,7 @@ On the mended RTL:
   SIGNOFF PASS of `make signoff` and of releases 1.1 and 1.2, and `runs/signoff.csv`
   recorded from it by `signoff run --record` (record r25).
 - The test command: `.ci/run` passed in 812 s on a clean clone of commit
-  916b1ae with an empty HOME.
+  916b1ae and in 825 s on one of commit 3db6c9f, each with an empty HOME.
 - The specification's latency argument (section Pipeline) states when an
   edge leaves micro-ops in the prefetch queue as the refill rule gives it
   (the edge fills the window or takes R micro-ops into it), and the
